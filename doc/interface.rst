@@ -84,20 +84,20 @@ frame index in ``s_axis_tuser[3:0]`` chooses the frame of select 2 and is ignore
 otherwise. Configuration beats produce no output. They may stand between any two pixel beats,
 inside a row too, and they do not count toward a row's beat positions or its TLAST.
 
-======  ============  =========  ======================================  =============  ========
-Select  Register      Bits       Field                                   Reset value    Applies
-======  ============  =========  ======================================  =============  ========
-0       mode          16         sixteen (0 four-frame, 1 sixteen-frame)  0              strip
-0       mode          18:17      bayer phase (0 RGGB, 1 GRBG, 2 GBRG,     0              strip
+======  ============  =========  =========================================  =============  ========
+Select  Register      Bits       Field                                      Reset value    Applies
+======  ============  =========  =========================================  =============  ========
+0       mode          16         sixteen (0 four-frame, 1 sixteen-frame)    0              strip
+0       mode          18:17      bayer phase (0 RGGB, 1 GRBG, 2 GBRG,       0              strip
                                  3 BGGR)
-1       black         29:16      black level, unsigned 14 bits            0              stream
-2       frame         27:16      gain of frame ``f``, unsigned 2.10       1024 (1.0)     stream
-2       frame         46:32      offset of frame ``f``, signed 15 bits    0              stream
-3       agreement     29:16      threshold offset, unsigned 14 bits       256            strip
-3       agreement     39:32      threshold gain, unsigned 0.8             32             strip
-3       agreement     51:48      count floor, unsigned 4 bits             0              strip
-3       agreement     60:56      blend slope, unsigned 5 bits             6              strip
-======  ============  =========  ======================================  =============  ========
+1       black         29:16      black level, unsigned 14 bits              0              stream
+2       frame         27:16      gain of frame ``f``, unsigned 2.10         1024 (1.0)     stream
+2       frame         46:32      offset of frame ``f``, signed 15 bits      0              stream
+3       agreement     29:16      threshold offset, unsigned 14 bits         256            strip
+3       agreement     39:32      threshold gain, unsigned 0.8               32             strip
+3       agreement     51:48      count floor, unsigned 4 bits               0              strip
+3       agreement     60:56      blend slope, unsigned 5 bits               6              strip
+======  ============  =========  =========================================  =============  ========
 
 Registers that apply to the stream (black level, gain and offset) take effect in
 stream order: every pixel beat after the configuration beat uses the new value, and
@@ -199,13 +199,13 @@ output value, and only the timing of TREADY and TVALID shows them.
 =========================================  ============================================
 Case                                       Outcome
 =========================================  ============================================
-Input write and window refill on one       On the four banks of the row the lanes work
-SRAM bank in one cycle                     on, the refill goes first and the input beat
-                                           waits. On the other four, the input beat goes
-                                           first and the refill read waits one cycle. A
-                                           beat that may not be written yet holds no bank.
+Input write and window refill on one       The input beat goes first, and the refill
+SRAM bank in one cycle                     read waits. Only an input that has run two
+                                           rows ahead of the refill waits for the refill.
+                                           A beat that may not be written yet holds no
+                                           bank.
 Input row that would overwrite a row the   The beat waits in the input FIFO, and TREADY
-lanes still read (rows ``r-1`` to ``r+1``)  falls when the FIFO has no room for the beats
+lanes still read (``r-1`` to ``r+1``)      falls when the FIFO has no room for the beats
                                            in flight.
 Window read of a word not yet written      The read waits until the input has written
 (any frame of rows ``r`` and ``r+1``)      that word, and the lanes wait for it.

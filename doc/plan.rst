@@ -138,7 +138,7 @@ Unit          Module                               Function
 ============  ===================================  ==========================================================
 reset         psc_reset                            registers ``rst_n`` at the north edge and pipes it to the units
 ingest        psc_ingest                           west-edge input flops, black level, gain and offset, three stages
-configuration psc_config                           decodes configuration beats; stream and pending strip registers
+config        psc_config                           decodes configuration beats; stream and pending strip registers
 row write     psc_row_write                        input FIFO, credit count and ``s_axis_tready``, SRAM write port
 row store     psc_row_store, psc_sram              eight 256x64 SRAMs and their per-bank access muxes
 refill        psc_refill                           issues SRAM reads for the window file, tracks write progress
@@ -197,10 +197,13 @@ banks. While the lanes work on row ``r`` in banks ``{r[0], *}``, the input write
 * The input may write row ``g`` only while ``g <= R + 2``, where ``R`` is the row that
   the refill reads. Row ``g`` reuses the slot of row ``g - 4``, which is then no longer
   needed.
-* On the four banks of row ``R`` the refill has priority, which only delays an input
-  that has run ahead into row ``R + 2``.
-* On the other four banks the input has priority. A beat's bank pair moves by two
-  every cycle, so a neighbour-row read waits at most one cycle.
+* The input goes first on every bank unless it has run ahead into row ``R + 2``, which
+  shares the refill's four banks. Then the refill goes first, which only delays an
+  input that is ahead. An input that writes row ``R`` (at a row change, when the refill
+  has moved on to the row that the input is still finishing) or row ``R + 1`` must
+  never lose a cycle, because the lanes wait for it.
+* A beat's bank pair moves by two every cycle, so a neighbour-row read waits at most
+  one cycle.
 * A beat that may not be written yet (the first rule) claims no bank, so it can never
   hold up the read that would free its slot.
 * A read of any word of any frame waits until the input has written that word.
@@ -239,13 +242,14 @@ read is one AND-OR level per port, and the mirrored border sites (``x-1`` at sit
 ``x+2`` at site 126) are chosen in the same decode.
 
 Each of the two write ports takes two SRAM words from two different banks in a cycle,
-so the file takes up to four words a cycle. The refill issues reads in a fixed order
-for each word column ``k`` of row ``R``: the neighbour words (rows ``R-1`` and ``R+1``,
-mirrored at the strip's first and last rows), then the frame words in pairs of
-consecutive frames ``(0,1), (2,3), ...``. It issues the first two operations of that
-order in each cycle when their banks, write progress and window entries allow. A word
-read in one cycle is written into the file at the end of the next, through the bank
-select, and this is one of the two one-cycle paths of the design.
+so the file takes up to four words a cycle, on four word lanes. The refill issues reads
+in a fixed order for each word column ``k`` of row ``R``: the neighbour words (rows
+``R-1`` and ``R+1``, mirrored at the strip's first and last rows), then the frame words
+in pairs of consecutive frames ``(0,1), (2,3), ...``. It issues the first two operations
+of that order in each cycle when their banks, write progress and window entries allow.
+A word read by the SRAM at one edge is written into the file at the next, through the
+bank select, and this is one of the two one-cycle paths of the design. The Refill
+schedule section gives the details.
 
 A word may land in a slot only after the lanes have read the oldest sites that it
 replaces, and must land before the lanes need it. W sets the width of that write
@@ -359,3 +363,194 @@ reset pin, so the piped reset also opens every clock gate, or a closed gate woul
 its flops out of reset. Clock gates (ICGx1 with SE on ``scan_en``) sit on each lane
 and on the file's write groups. The SRAMs are disabled while ``scan_en`` is high. Full
 scan is inserted by the flow, in eight chains balanced by length.
+
+Refill schedule
+---------------
+
+The refill reads the window file's words one word column at a time. For column ``k``
+of row ``R`` it issues a fixed list of operations, in this order:
+
+==================  ========================================  =====  ===================================
+Operation           SRAM words, word ``k``                    Lanes  Slots written
+==================  ========================================  =====  ===================================
+upper neighbour     frame 0 of row ``R-1``                    0      reference ``r-1``
+lower neighbour     frame 0 of row ``R+1``                    2      reference ``r+1``
+pair ``i``, even    frames ``2i`` and ``2i+1`` of row ``R``   0, 1   frames ``2i`` and ``2i+1``, with
+                                                                     frame 0 in reference ``r``
+pair ``i``, odd     frames ``2i`` and ``2i+1`` of row ``R``   2, 3   frames ``2i`` and ``2i+1``
+==================  ========================================  =====  ===================================
+
+There are eight pairs in sixteen-frame mode and two in four-frame mode. On the first
+row of a strip the two neighbour operations become one read of row ``R+1``, and on the
+last row one read of row ``R-1``. That word goes to both neighbour slots through lanes 0
+and 2, which select the same bank. If a strip has one row, which the interface forbids,
+the last-row rule wins.
+
+Each cycle the refill issues the head of the list and, if it may, the operation after
+it. The second one can belong to column ``k+1`` only when it is that column's upper
+neighbour in the same row. Two operations issued together never share a lane or a
+bank, so each slot has exactly one source. Frame ``f`` is written from lane ``f mod 4``,
+the upper neighbour and frame 0 from lane 0, and the lower neighbour from lane 2.
+
+An issued read lands two cycles later. The issue cycle loads the SRAM pin registers,
+the SRAM reads at the next edge, and at the end of the following cycle the word passes
+the registered bank select (one 8:1 AND-OR per lane) and the word-position select (one
+4:1 AND-OR per lane and slot depth) into four consecutive entries of its slot. Each
+entry has its own clock gate.
+
+Conditions
+~~~~~~~~~~
+
+An operation of column ``k`` issues only when all of these hold:
+
+* The input has written every frame of column ``k`` of row ``R`` and, unless ``R`` is
+  the last row of its strip, frame 0 of column ``k`` of row ``R+1``. The refill compares
+  the column with the input's row and beat position from the cycle before.
+* The lanes have taken the last step that reads the entries the word replaces (the
+  write window below).
+* No input beat holds its bank (below).
+
+A whole column waits for its last word, which costs nothing because the lanes need
+the whole column before the first step that uses it.
+
+The input and the refill share banks as follows. The input beat is the head of the
+input FIFO, in row ``g``.
+
+=================  ==============================================================
+Input row ``g``    Outcome
+=================  ==============================================================
+``R+1``            Input first. A neighbour read avoids the beat's two banks. The
+                   beat's bank pair moves by two each beat and the two neighbour
+                   words lie two banks apart, so each waits at most one cycle.
+``R``              Input first, and a pair read avoids the beat's banks. This
+                   happens at a row change, when the refill has moved on to the row
+                   that the input is still finishing.
+``R+2``            Refill first. The input holds in every cycle in which a pair
+                   read may issue.
+``R+3``            The beat may not be written. It holds no bank.
+=================  ==============================================================
+
+The input and the refill decide from registered state, and the input only holds. An
+input that writes row ``R`` must go first. The lanes are waiting for that input, so
+every cycle it lost would be lost at the output.
+
+Write window
+~~~~~~~~~~~~
+
+We number a lane step by the site ``x`` of lane 0. The step reads the frame entries of
+sites ``x`` and ``x+1`` and the reference entries of ``x-1`` to ``x+2``. Slot entries
+follow a site counter that runs on across rows, so the next row's column 0 behaves like
+column 32.
+
+Word ``k`` of a frame slot (depth ``W``) replaces sites ``4k-W`` to ``4k+3-W``. The
+last of these is read by step ``4k-2D``, with ``D = floor((W-2)/2)``, and the word is
+first read by step ``4k``. A reference word (depth ``W+3``) replaces sites up to
+``4k-W``, last read by step ``4k-2D-2``. It is first read by step ``4k-2``, or by step
+0 for column 0 because site 128 is mirrored to 126. Frame 0 of row ``r`` arrives with
+frame 1 in pair 0, so it must respect both windows. A word may be written in the cycle
+in which the last step that reads the old entry is taken, and must be written before
+the cycle in which its first reading step is taken.
+
+The table gives the step that must have been taken before a word may land. Frame
+words must land before step ``4k`` is taken, and reference words and pair 0 before
+step ``4k-2``.
+
+======  ===  ==========  ==============  ==========
+W       D    Frame word  Reference word  Pair 0
+======  ===  ==========  ==============  ==========
+6, 7    2    4k-4        4k-6            4k-4
+8, 9    3    4k-6        4k-8            4k-6
+10, 11  4    4k-8        4k-10           4k-8
+12      5    4k-10       4k-12           4k-10
+======  ===  ==========  ==============  ==========
+
+Each word has ``D`` lane steps in which to land, and pair 0 has ``D-1``. An odd ``W``
+gives no more room than ``W-1``, because the lanes move two sites a step.
+
+The refill keeps the distance between the lanes and its own column as a count of steps
+taken less twice the column being issued. Neighbour reads go once that count reaches
+``-D``, pairs once it reaches ``1-D``, and the next column's upper neighbour once it
+reaches ``2-D``. On the other side, ``step_valid`` rises once the frame words of column
+``x/4`` and the reference words up to column ``(x+2)/4`` have landed. The last step of
+a row needs no reference word of the next row.
+
+A take reaches the issue logic one cycle late. From a take to the next step that needs
+the words it released there are then four cycles, one each for the take register, the
+SRAM pin registers, the SRAM read and ``step_valid``. That is exactly one sixteen-frame
+lane step. At W = 6 pair 0 has a single issue cycle, the first one after the take of
+step ``4k-4`` is registered.
+
+Example
+~~~~~~~
+
+W = 6, sixteen-frame mode, input one row ahead, lanes taking a step every four cycles.
+Step ``4k-4`` is taken in cycle 0.
+
+=====  ==========================================  ==================================
+Cycle  Refill issues                               Lanes
+=====  ==========================================  ==================================
+0                                                  take step ``4k-4``
+1      pairs 0 and 1 of column ``k``
+2      pairs 2 and 3
+3      pairs 4 and 5 (pairs 0 and 1 land)
+4      pairs 6 and 7                               take step ``4k-2`` (frame 0 of
+                                                   column ``k`` is in)
+5      upper neighbour of column ``k+1``
+6      lower neighbour of column ``k+1``, or in
+       cycle 7 if the input beat holds its bank
+8                                                  take step ``4k``
+9      pairs 0 and 1 of column ``k+1``
+=====  ==========================================  ==================================
+
+The refill is busy for six or seven cycles of every eight.
+
+Throughput
+----------
+
+In sixteen-frame mode a lane step covers two sites and gives eight pixels in four
+cycles, so a row of 64 steps takes 256 cycles, the same as the 256 input beats of the
+row. The output rate is then two pixels a cycle less the cycles that the lanes lose.
+
+The lanes start row ``r`` once column 0 of row ``r`` and frame 0 of column 0 of row
+``r+1`` are in the store, so in the steady state the input runs about one row ahead.
+It writes row ``r+1`` in the other half of the store, where it goes first, and it
+loses no cycle. The refill keeps up with a step every four cycles at every W from 6
+(the example above). The budget for a row in the steady state:
+
+==========================================================  ===================
+Cause                                                       Cycles lost a row
+==========================================================  ===================
+refill in the middle of a row (four-cycle loop, one step)   0
+row change: two cycles to load the new row's flags,         0
+absorbed by the extra step of column 0's reference words
+input against neighbour reads (input goes first)            0
+input still writing row ``R`` at a row change (input        0
+goes first)
+mirrored rows at the first and last row of a strip (one     0
+read for both neighbours)
+configuration beats in the stream                           one per beat
+==========================================================  ===================
+
+The target of 1.9 pixels a cycle allows 13.5 cycles a row. Configuration beats take an
+input cycle each, and with the input one row ahead that cycle is lost at the output
+too. The bench's sustained workload has ten rows and a 19-beat configuration packet
+between its two strips. It measures 1.985 pixels a cycle at every W from 6 to 12,
+which is 19 cycles below 2 over the run.
+
+In four-frame mode a lane step gives two pixels, and the lanes could take a step every
+cycle. The four-cycle loop between a take and the step that needs the released words
+then sets the rate, and at W = 12 the refill itself does (four operations a column,
+with the two neighbour reads in separate cycles while the input writes).
+
+=======  ============================  =================
+W        Steps a cycle                 Pixels a cycle
+=======  ============================  =================
+6, 7     2 in 5 cycles                 0.8
+8, 9     2 in 4 cycles                 1.0
+10, 11   3 in 4 cycles                 1.5
+12       refill bound, about 0.82      about 1.63
+=======  ============================  =================
+
+The input is faster than the lanes in this mode and waits at the overwrite rule, so
+these rates hold with the input always valid. At the planned W = 8 the bench's
+four-frame run measures 1.016 pixels a cycle.

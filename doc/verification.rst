@@ -73,7 +73,7 @@ switch          16, 4, 16  3, 2, 3    1699/1664     Back-to-back strips with no 
                                                     12 are sent and must be ignored. Strip C has a
                                                     constant weight of 15.
 gaps            16         4          1043/1024     Idle of 1 to 40 cycles on six frame-0 beats of
-                                                    rows 1 to 3, and idle 300 before frame 8 of rows
+                                                    rows 1 to 3, and idle 255 before frame 8 of rows
                                                     1 and 3. A window read of a word that is not yet
                                                     written gives wrong pixels.
 motion_edges    16, 4,     3, 3,      1604/1600     Phases 0 to 3, flat red 8000, green 1000 and
@@ -96,3 +96,124 @@ long_stall      16         8          2067/2048     Phase 3. Eight rows use ever
 Every case reaches weights of 0 and 16 and, except ``motion_edges``, values in
 between. Across the cases the fallback is used at both side edges and in the first
 and last rows of a strip.
+
+Bench runs
+----------
+
+The top-level testbench ``tb/psc_tb.sv`` (top module ``psc_tb``) is written from the
+interface document and the plan alone. Verilator builds it with the RTL, the
+project's SRAM model and the clock gate model in ``tb/models/``, and each run
+drives one case into ``psc`` and compares every output beat in order with the
+case's expected list. A run prints short ``FAIL:`` lines and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+Every run starts with ``rst_n`` low for eight cycles. The driver offers the first
+input beat while reset is still asserted and then sends the case with its idle
+gaps, holding each beat and TVALID until the block takes it. The receiver drives
+``m_axis_tready`` high, at random with a seed, or in long stretches low. A run
+fails on any of these:
+
+* an output beat whose TUSER, TLAST or any of the six channels differs from the
+  model (the first eight are listed field by field, with a note when a beat
+  repeats the one before or skips one),
+* an output beat beyond the expected count, or fewer beats than expected once the
+  input has been sent, so that a lost or repeated beat cannot pass,
+* an output beat that changes, or whose TVALID falls, before it is taken,
+* ``s_axis_tready`` or ``m_axis_tvalid`` high from the edge after E0 up to the
+  edge after D0 (the edges of the interface's Reset section), ``s_axis_tready``
+  low just after that, or ``m_axis_tvalid`` high before any input has been taken
+  after the reset,
+* a case file that is missing, empty or has a line longer than its format (the
+  lines are read 48 digits wide because ``$readmemh`` truncates long lines
+  silently),
+* no transfer on either port for 2,000 cycles in which ``m_axis_tready`` is high,
+  or a run longer than its cycle limit.
+
+After the last expected beat the receiver stays ready for another 200 cycles to
+catch extra beats. A run around a reset in mid-traffic sends a first case, asserts
+``rst_n``, and then sends a second case from the first cycle after the reset.
+Output taken up to the edge after E0 must match the start of the first case's
+expected list, and the second case is checked in full.
+
+The options are plusargs, with ``+period_ns`` (default 0.941) added last.
+
+=======================  ======================================================
+Plusarg                  Meaning
+=======================  ======================================================
+``+test=NAME``           case in ``tests/cases``, or the case after a reset
+``+pre=NAME``            case sent before a reset in mid-traffic
+``+reset_after=N``       assert ``rst_n`` once N beats of the first case are in
+``+stall_after=N``       hold ``m_axis_tready`` low after N output beats of the
+                         first case, then assert ``rst_n`` while it is low
+``+stall_cycles=N``      length of that stall before the reset (default 600)
+``+reset_cycles=N``      edges with ``rst_n`` low in mid-traffic (default 4)
+``+ready=MODE``          ``always`` (default), ``random`` or ``stretch``
+                         (low for 300 to 899 cycles, high for 64 to 511)
+``+ready_pct=N``         share of cycles with ``m_axis_tready`` high in
+                         ``random`` (default 50)
+``+gap_pct=N``           share of input beats given 1 to 8 extra idle cycles
+``+seed=N``              seed of the ready pattern and the extra gaps
+``+figure=NAME``         print ``FIGURE NAME`` with the output pixels per cycle
+                         from the first to the last output beat
+``+timeout=N``           cycle limit (default 20,000 plus 8 per beat)
+=======================  ======================================================
+
+Every run also prints ``FIGURE cycles``. The runs below are those of the sign-off
+configuration. They take well under a second together on the RTL.
+
+===================  ==============================================  ==================================  =======
+Run                  Plusargs                                        Checks                              Finding
+===================  ==============================================  ==================================  =======
+workload             ``+test=workload +figure=pixels_per_cycle``     sustained sixteen-frame rate with   R1
+                                                                     TVALID and ready always high, and
+                                                                     the activity for power
+four_frame           ``+test=four_frame``                            four-frame mode and its rate
+                     ``+figure=pixels_per_cycle_four``
+switch               ``+test=switch``                                back-to-back strips that change     R2
+                                                                     mode, phase and thresholds, and
+                                                                     configuration inside rows
+long_stall           ``+test=long_stall +ready=stretch +seed=3``     stalls of hundreds of cycles with   R3
+                                                                     TVALID high, in which the input
+                                                                     runs two rows ahead and blocks
+                                                                     before the output resumes (the run
+                                                                     fails if the input is never held
+                                                                     off)
+random ready         ``+test=workload +ready=random +seed=7``        ready toggling every few cycles,    R4
+                                                                     checked beat for beat
+gaps                 ``+test=gaps``                                  idle gaps inside frame-0 segments   R5
+                                                                     and a long pause after frame 7
+mid-traffic reset    ``+test=post_reset +pre=pre_reset``             reset while pixels are in flight,   R3, R7
+                     ``+reset_after=400 +reset_cycles=4``            then a new strip from the first
+                                                                     cycle after it
+reset in a stall     ``+test=post_reset +pre=long_stall``            reset while the output has been     R7
+                     ``+stall_after=300 +stall_cycles=800``          stopped for 800 cycles and the
+                     ``+reset_cycles=6``                             input is blocked, after which no
+                                                                     stale pixel may come out
+motion_edges         ``+test=motion_edges``                          fallback along every border, in
+                                                                     both modes and all four phases
+random both sides    ``+test=switch +ready=random +ready_pct=70``    strip changes with random ready     R2, R4
+                     ``+gap_pct=10 +seed=11``                        and random input gaps
+one-cycle reset      ``+test=post_reset +pre=pre_reset``             the shortest reset in mid-traffic   R7
+                     ``+reset_after=400 +reset_cycles=1``
+one-cycle reset in   ``+test=post_reset +pre=long_stall``            the shortest reset with the input   R3, R7
+a stall              ``+stall_after=300 +stall_cycles=800``          blocked and the output stopped
+                     ``+reset_cycles=1``
+===================  ==============================================  ==================================  =======
+
+``make bench`` builds the testbench in ``build/bench/``, runs the list, and prints
+each run's verdict and figures, the time the runs took, and a closing
+``N passed, M failed`` line.
+
+``make pixel-rate`` (``scripts/pixel_rate.sh``) copies the RTL to ``build/rate/``,
+sets ``WINDOW_DEPTH`` to 6 and to 12 in the copy, and runs the workload at each
+depth (R1, R6). It fails when a run fails or its figure is below 1.9 pixels a
+cycle. Other depths can be given as arguments.
+
+``make four-state`` (``scripts/four_state.sh``) simulates the RTL in Icarus from an
+all-X start, with the same SRAM and clock gate models, for 1,500 cycles of the
+``four_frame`` case with ``m_axis_tready`` low one cycle in four. It fails when
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` or ``m_axis_tuser`` is unknown
+at any edge from the second edge of reset on, or when no beat moves. Given a
+netlist instead, it adds the kit's cell models. We checked that it fails on a bad
+input: a copy of the input write unit with its resets removed leaves
+``s_axis_tready`` unknown from the tenth edge on.

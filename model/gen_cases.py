@@ -178,6 +178,8 @@ class Case:
 
         lines = [HEADER]
         for idle, tdata, tuser, tlast in self.beats:
+            if not 0 <= idle <= 255:
+                raise ValueError(f'{self.name}: idle {idle} does not fit the 8-bit field')
             lines.append(f'{idle:02x}{tuser:02x}{tlast:01x}{tdata:032x}')
         (directory / f'{self.name}.in.hex').write_text('\n'.join(lines) + '\n')
 
@@ -292,7 +294,7 @@ def gaps():
 
     def idle(r, position):
         if r in (1, 3) and position == 8 * model.BEATS_PER_FRAME:
-            return 300
+            return 255
         return frame_zero_gaps.get((r, position), 0)
 
     case.config(model.mode_beat(1, 2), *case.frame_settings(16, 900),

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Sustained pixel rate of the sixteen-frame workload at other window depths
+set -euo pipefail
+
+usage="usage: scripts/pixel_rate.sh [DEPTH ...]   (default 6 12)"
+case "${1:-}" in
+  -h|--help) echo "$usage"; exit 0 ;;
+esac
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+depths=("$@")
+[ ${#depths[@]} -gt 0 ] || depths=(6 12)
+goal=1.9
+status=0
+
+for depth in "${depths[@]}"; do
+  work=build/rate/w$depth
+  rm -rf "$work"
+  mkdir -p "$work/rtl"
+  cp rtl/*.v "$work/rtl/"
+
+  # The depth is changed in the copy, since the bench may not override parameters
+  sed -i -E "s/(parameter +WINDOW_DEPTH *= *)[0-9]+/\1$depth/" "$work/rtl/psc.v"
+  if ! grep -Eq "parameter +WINDOW_DEPTH *= *$depth\b" "$work/rtl/psc.v"; then
+    echo "W=$depth: WINDOW_DEPTH not found in rtl/psc.v"
+    status=1
+    continue
+  fi
+
+  if ! verilator --binary --timing -Wno-fatal -j 0 --top-module psc_tb -Mdir "$work/obj" \
+       tb/psc_tb.sv "$work"/rtl/*.v tb/models/fakeram_256x64.v tb/models/icg_model.v \
+       > "$work/build.log" 2>&1; then
+    echo "W=$depth: build failed, see $work/build.log"
+    status=1
+    continue
+  fi
+
+  "$work/obj/Vpsc_tb" +test=workload +figure=pixels_per_cycle +period_ns=0.941 > "$work/run.log" 2>&1 || true
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$work/run.log" | tail -n 1 || true)
+  rate=$(awk '$1 == "FIGURE" && $2 == "pixels_per_cycle" {print $3}' "$work/run.log")
+  echo "W=$depth pixels_per_cycle ${rate:-none} ${verdict:-no verdict}"
+  if [ "$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$work/run.log"; then
+    grep '^FAIL' "$work/run.log" | head -n 5 || true
+    status=1
+  elif [ -z "$rate" ] || awk -v rate="$rate" -v goal="$goal" 'BEGIN {exit !(rate < goal)}'; then
+    echo "W=$depth is below $goal pixels a cycle"
+    status=1
+  fi
+done
+
+exit $status

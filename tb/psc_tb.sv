@@ -1,0 +1,584 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of psc
+
+module psc_tb;
+
+  localparam integer DEPTH = 8192;
+  localparam integer FIRST_RESET_CYCLES = 8;
+  localparam integer QUIET_LIMIT = 2000;
+  localparam integer DRAIN_CYCLES = 200;
+  localparam integer REPORT_LIMIT = 8;
+  localparam integer MESSAGE_LIMIT = 24;
+
+  // Case selectors
+  localparam integer NONE = 0;
+  localparam integer PRE = 1;
+  localparam integer MAIN = 2;
+  localparam integer BARRED = 3;
+
+  // Case lines are read 48 digits wide so that a line longer than its format shows
+  // up as bits above the format, because $readmemh truncates a long line silently.
+  localparam [191:0] EMPTY_LINE = {192{1'b1}};
+
+  // Run options
+  string test_name;
+  string pre_name;
+  string ready_mode;
+  string figure_name;
+  real period_ns;
+  integer seed;
+  integer ready_pct;
+  integer gap_pct;
+  integer reset_after;
+  integer reset_cycles;
+  integer stall_after;
+  integer stall_cycles;
+  integer timeout_cycles;
+
+  // Ports
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+  reg [127:0] s_axis_tdata = 128'd0;
+  reg [6:0] s_axis_tuser = 7'd0;
+  reg s_axis_tvalid = 1'b0;
+  reg s_axis_tlast = 1'b0;
+  wire s_axis_tready;
+  wire [127:0] m_axis_tdata;
+  wire [2:0] m_axis_tuser;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  reg m_axis_tready = 1'b0;
+  wire [7:0] scan_out;
+
+  psc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Case store
+  reg [191:0] in_line [0:DEPTH-1];
+  reg [191:0] out_line [0:DEPTH-1];
+  integer in_base [PRE:MAIN];
+  integer in_count [PRE:MAIN];
+  integer out_base [PRE:MAIN];
+  integer out_count [PRE:MAIN];
+  string case_name [PRE:MAIN];
+
+  // Run state, written with nonblocking assignments so that every block sees
+  // the values from before the edge
+  integer cycle = 0;
+  integer reset_start = 0;
+  integer reset_end = FIRST_RESET_CYCLES;
+  integer case_before = NONE;
+  integer case_after = MAIN;
+  reg mid_reset_done = 1'b0;
+  reg stalling = 1'b0;
+  integer stall_count = 0;
+  integer blocked_cycles = 0;
+  reg draining = 1'b0;
+  integer drain_left = 0;
+  integer accepted [PRE:MAIN];
+  integer received [PRE:MAIN];
+  integer first_out_cycle = 0;
+  integer last_out_cycle = 0;
+
+  integer errors = 0;
+  integer messages = 0;
+  integer mismatched = 0;
+
+  // Reporting
+  task automatic fail(input string text);
+    errors = errors + 1;
+    if (messages < MESSAGE_LIMIT)
+      $display("FAIL: %s", text);
+    messages = messages + 1;
+  endtask
+
+  reg stopped = 1'b0;
+
+  task automatic stop_run;
+    if (stopped)
+      return;
+    stopped = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic string label(input integer which);
+    return which == PRE ? {case_name[PRE], " (before reset)"} : case_name[MAIN];
+  endfunction
+
+  // Random sources, seeded from +seed so that a run repeats exactly
+  reg [31:0] ready_random = 32'd1;
+  reg [31:0] gap_random = 32'd1;
+
+  function automatic [31:0] xorshift(input [31:0] state);
+    reg [31:0] value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // Case loading
+  task automatic load_case(input integer which, input string name,
+                           input integer in_start, input integer out_start);
+    string file;
+    integer i;
+
+    case_name[which] = name;
+    in_base[which] = in_start;
+    out_base[which] = out_start;
+
+    file = {"tests/cases/", name, ".in.hex"};
+    $readmemh(file, in_line, in_start);
+    i = in_start;
+    while (i < DEPTH && in_line[i] != EMPTY_LINE)
+      i = i + 1;
+    in_count[which] = i - in_start;
+    if (i == DEPTH)
+      fail({file, " does not fit the bench"});
+    if (in_count[which] == 0)
+      fail({file, " is missing or empty"});
+    for (i = in_start; i < in_start + in_count[which]; i = i + 1)
+      if (in_line[i][191:148] != 0 || in_line[i][139] || in_line[i][131:129] != 0)
+        fail($sformatf("%s beat %0d does not fit the 37-digit format", file, i - in_start));
+
+    file = {"tests/cases/", name, ".out.hex"};
+    $readmemh(file, out_line, out_start);
+    i = out_start;
+    while (i < DEPTH && out_line[i] != EMPTY_LINE)
+      i = i + 1;
+    out_count[which] = i - out_start;
+    if (i == DEPTH)
+      fail({file, " does not fit the bench"});
+    if (out_count[which] == 0)
+      fail({file, " is missing or empty"});
+    for (i = out_start; i < out_start + out_count[which]; i = i + 1)
+      if (out_line[i][191:136] != 0 || out_line[i][135] || out_line[i][131:129] != 0)
+        fail($sformatf("%s beat %0d does not fit the 34-digit format", file, i - out_start));
+  endtask
+
+  // Options, cases and clock
+  initial begin : setup
+    integer i;
+    realtime high_time;
+    realtime low_time;
+
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      in_line[i] = EMPTY_LINE;
+      out_line[i] = EMPTY_LINE;
+    end
+    for (i = PRE; i <= MAIN; i = i + 1) begin
+      in_base[i] = 0;
+      in_count[i] = 0;
+      out_base[i] = 0;
+      out_count[i] = 0;
+      accepted[i] = 0;
+      received[i] = 0;
+      case_name[i] = "";
+    end
+
+    test_name = "";
+    pre_name = "";
+    ready_mode = "always";
+    figure_name = "";
+    period_ns = 0.941;
+    seed = 1;
+    ready_pct = 50;
+    gap_pct = 0;
+    reset_after = -1;
+    reset_cycles = 4;
+    stall_after = -1;
+    stall_cycles = 600;
+    timeout_cycles = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("pre=%s", pre_name));
+    void'($value$plusargs("ready=%s", ready_mode));
+    void'($value$plusargs("figure=%s", figure_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ready_pct=%d", ready_pct));
+    void'($value$plusargs("gap_pct=%d", gap_pct));
+    void'($value$plusargs("reset_after=%d", reset_after));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("stall_after=%d", stall_after));
+    void'($value$plusargs("stall_cycles=%d", stall_cycles));
+    void'($value$plusargs("timeout=%d", timeout_cycles));
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    if (test_name == "")
+      fail("no +test=NAME given");
+    if (ready_mode != "always" && ready_mode != "random" && ready_mode != "stretch")
+      fail({"unknown +ready=", ready_mode});
+    if (reset_cycles < 1)
+      fail("+reset_cycles must be at least 1");
+    if (pre_name != "" && reset_after < 0 && stall_after < 0)
+      fail("+pre needs +reset_after or +stall_after");
+    if (errors != 0)
+      stop_run();
+
+    if (pre_name != "") begin
+      load_case(PRE, pre_name, 0, 0);
+      load_case(MAIN, test_name, in_count[PRE], out_count[PRE]);
+      case_after = PRE;
+    end else begin
+      load_case(MAIN, test_name, 0, 0);
+    end
+    if (errors != 0)
+      stop_run();
+
+    if (timeout_cycles == 0)
+      timeout_cycles = 20000 + 8 * (in_count[PRE] + in_count[MAIN] + out_count[PRE] + out_count[MAIN]);
+    ready_random = xorshift(32'h9e3779b9 ^ seed);
+    gap_random = xorshift(32'h7f4a7c15 ^ (seed * 3));
+
+    // Whole picoseconds, so that the two halves add up to the period exactly
+    high_time = $floor(period_ns * 500.0) / 1000.0;
+    low_time = period_ns - high_time;
+    forever begin
+      #(low_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  // Which case an edge belongs to. Transfers up to the edge after E0 still belong to the
+  // traffic before a reset, none may happen from there to the edge after D0, and the
+  // traffic after the reset starts at the edge after that.
+  function automatic integer edge_case(input integer at);
+    if (at <= reset_start + 1)
+      return case_before;
+    if (at <= reset_end + 1)
+      return BARRED;
+    return case_after;
+  endfunction
+
+  function automatic integer idle_of(input integer which, input integer index);
+    return in_line[in_base[which] + index][147:140];
+  endfunction
+
+  function automatic integer extra_gap();
+    integer gap;
+    gap = 0;
+    if (gap_pct > 0) begin
+      gap_random = xorshift(gap_random);
+      if (gap_random % 100 < gap_pct) begin
+        gap_random = xorshift(gap_random);
+        gap = 1 + gap_random % 8;
+      end
+    end
+    return gap;
+  endfunction
+
+  task automatic offer(input integer which, input integer index);
+    reg [191:0] word;
+    word = in_line[in_base[which] + index];
+    s_axis_tdata <= word[127:0];
+    s_axis_tuser <= word[138:132];
+    s_axis_tlast <= word[128];
+  endtask
+
+  // Reset and run control
+  always @(posedge clk) begin : control
+    reg trigger;
+
+    cycle <= cycle + 1;
+
+    if (cycle == reset_end - 1)
+      rst_n <= 1'b1;
+
+    if (!m_axis_tready && (stalling || ready_mode == "stretch") && s_axis_tvalid && !s_axis_tready)
+      blocked_cycles <= blocked_cycles + 1;
+    if (stalling)
+      stall_count <= stall_count + 1;
+    if (pre_name != "" && !mid_reset_done && !stalling && stall_after >= 0
+        && edge_case(cycle) == PRE && received[PRE] >= stall_after)
+      stalling <= 1'b1;
+
+    trigger = 1'b0;
+    if (pre_name != "" && !mid_reset_done && edge_case(cycle) == PRE) begin
+      if (reset_after >= 0 && accepted[PRE] >= reset_after)
+        trigger = 1'b1;
+      if (stall_after >= 0 && stalling && stall_count >= stall_cycles)
+        trigger = 1'b1;
+    end
+    if (trigger) begin
+      if (stall_after >= 0 && blocked_cycles == 0)
+        fail("the input was never held off while the output was stalled");
+      $display("reset at cycle %0d after %0d input and %0d output beats of %s",
+               cycle + 1, accepted[PRE], received[PRE], pre_name);
+      rst_n <= 1'b0;
+      reset_start <= cycle + 1;
+      reset_end <= cycle + 1 + reset_cycles;
+      case_before <= PRE;
+      case_after <= MAIN;
+      mid_reset_done <= 1'b1;
+      stalling <= 1'b0;
+    end
+
+    if (!draining && edge_case(cycle) == MAIN && accepted[MAIN] == in_count[MAIN]
+        && received[MAIN] >= out_count[MAIN]) begin
+      draining <= 1'b1;
+      drain_left <= DRAIN_CYCLES;
+    end
+    if (draining) begin
+      drain_left <= drain_left - 1;
+      if (drain_left == 0)
+        finish_run();
+    end
+
+    if (cycle >= timeout_cycles) begin
+      fail($sformatf("watchdog after %0d cycles, %0d of %0d input and %0d of %0d output beats of %s",
+                     cycle, accepted[MAIN], in_count[MAIN], received[MAIN], out_count[MAIN],
+                     case_name[MAIN]));
+      stop_run();
+    end
+  end
+
+  // Input driver
+  integer drive_case = NONE;
+  integer drive_index = 0;
+  integer idle_left = 0;
+
+  always @(posedge clk) begin : driver
+    integer next;
+    integer gap;
+
+    // Offer the next case's first beat all through reset, where it must not be taken
+    if (cycle >= reset_start + 1 && cycle <= reset_end) begin
+      drive_case <= case_after;
+      drive_index <= 0;
+      offer(case_after, 0);
+      if (cycle == reset_end) begin
+        gap = idle_of(case_after, 0) + extra_gap();
+        s_axis_tvalid <= gap == 0;
+        idle_left <= gap;
+      end else begin
+        s_axis_tvalid <= 1'b1;
+      end
+    end else if (drive_case != NONE) begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        accepted[drive_case] <= accepted[drive_case] + 1;
+        next = drive_index + 1;
+        drive_index <= next;
+        if (next < in_count[drive_case]) begin
+          gap = idle_of(drive_case, next) + extra_gap();
+          offer(drive_case, next);
+          s_axis_tvalid <= gap == 0;
+          idle_left <= gap - 1;
+        end else begin
+          s_axis_tvalid <= 1'b0;
+        end
+      end else if (!s_axis_tvalid && drive_index < in_count[drive_case]) begin
+        if (idle_left <= 0)
+          s_axis_tvalid <= 1'b1;
+        else
+          idle_left <= idle_left - 1;
+      end
+    end
+  end
+
+  // Output ready patterns
+  reg stretch_high = 1'b1;
+  integer stretch_left = 512;
+
+  always @(posedge clk) begin : receiver
+    if (stalling) begin
+      m_axis_tready <= 1'b0;
+    end else if (draining || ready_mode == "always") begin
+      m_axis_tready <= 1'b1;
+    end else if (ready_mode == "random") begin
+      ready_random = xorshift(ready_random);
+      m_axis_tready <= ready_random % 100 < ready_pct;
+    end else begin
+      // Low stretches of hundreds of cycles let the input run ahead until it blocks
+      if (stretch_left == 0) begin
+        ready_random = xorshift(ready_random);
+        if (stretch_high)
+          stretch_left <= 300 + ready_random % 600;
+        else
+          stretch_left <= 64 + ready_random % 448;
+        stretch_high <= !stretch_high;
+        m_axis_tready <= !stretch_high;
+      end else begin
+        stretch_left <= stretch_left - 1;
+        m_axis_tready <= stretch_high;
+      end
+    end
+  end
+
+  // Output checker
+  reg held = 1'b0;
+  reg [131:0] held_beat = 132'd0;
+  reg [1:0] barred_seen = 2'b00;
+  integer quiet = 0;
+
+  function automatic string channel(input integer k);
+    case (k)
+      0: return "left red";
+      1: return "left green";
+      2: return "left blue";
+      3: return "left bits 63:48";
+      4: return "right red";
+      5: return "right green";
+      6: return "right blue";
+      default: return "right bits 127:112";
+    endcase
+  endfunction
+
+  task automatic report_beat(input integer which, input integer index,
+                             input [135:0] got, input [135:0] want);
+    integer row;
+    integer start;
+    integer k;
+
+    row = 0;
+    start = 0;
+    for (k = 0; k < index; k = k + 1)
+      if (out_line[out_base[which] + k][128]) begin
+        row = row + 1;
+        start = k + 1;
+      end
+    $display("FAIL: %s output beat %0d (row %0d, beat %0d of the row) differs",
+             label(which), index, row, index - start);
+    if (got[135:132] != want[135:132])
+      $display("  tuser got %0d expected %0d", got[135:132], want[135:132]);
+    if (got[128] != want[128])
+      $display("  tlast got %0d expected %0d", got[128], want[128]);
+    for (k = 0; k < 8; k = k + 1)
+      if (got[16*k +: 16] != want[16*k +: 16])
+        $display("  %s got %0d expected %0d", channel(k), got[16*k +: 16], want[16*k +: 16]);
+    if (index > 0 && got == out_line[out_base[which] + index - 1][135:0])
+      $display("  the beat repeats expected beat %0d", index - 1);
+    if (index + 1 < out_count[which] && got == out_line[out_base[which] + index + 1][135:0])
+      $display("  the beat is expected beat %0d, so beat %0d was lost", index + 1, index);
+  endtask
+
+  always @(posedge clk) begin : monitor
+    integer which;
+    integer index;
+    reg [135:0] got;
+    reg [135:0] want;
+    reg moved;
+
+    which = edge_case(cycle);
+
+    // Reset window
+    if (which == BARRED) begin
+      if (s_axis_tready !== 1'b0 && !barred_seen[0]) begin
+        fail($sformatf("s_axis_tready high at edge %0d, inside reset (rst_n low from edge %0d to %0d)",
+                       cycle, reset_start, reset_end - 1));
+        barred_seen[0] <= 1'b1;
+      end
+      if (m_axis_tvalid !== 1'b0 && !barred_seen[1]) begin
+        fail($sformatf("m_axis_tvalid high at edge %0d, inside reset (rst_n low from edge %0d to %0d)",
+                       cycle, reset_start, reset_end - 1));
+        barred_seen[1] <= 1'b1;
+      end
+    end else begin
+      barred_seen <= 2'b00;
+    end
+    if (cycle == reset_end + 2 && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready still low at edge %0d, two edges after rst_n rose", cycle));
+    if (which == case_after && cycle >= reset_end + 2 && accepted[which] == 0 && m_axis_tvalid)
+      fail($sformatf("m_axis_tvalid high at edge %0d before any input after reset", cycle));
+
+    // Unknown outputs
+    if (cycle >= reset_start + 2 && $isunknown({s_axis_tready, m_axis_tvalid}))
+      fail($sformatf("s_axis_tready or m_axis_tvalid unknown at edge %0d", cycle));
+    if (cycle >= reset_start + 2 && m_axis_tvalid === 1'b1
+        && $isunknown({m_axis_tuser, m_axis_tlast, m_axis_tdata}))
+      fail($sformatf("valid output beat with unknown bits at edge %0d", cycle));
+
+    // A beat on offer stays until taken
+    if (held && (cycle - 1 < reset_start || cycle - 1 > reset_end + 1)) begin
+      if (!m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid fell at edge %0d before its beat was taken", cycle - 1));
+      else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} != held_beat)
+        fail($sformatf("output beat changed at edge %0d before it was taken", cycle - 1));
+    end
+    held <= m_axis_tvalid && !m_axis_tready;
+    held_beat <= {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+    // Output beats against the model
+    if (m_axis_tvalid && m_axis_tready && (which == PRE || which == MAIN)) begin
+      index = received[which];
+      if (index >= out_count[which]) begin
+        fail($sformatf("%s output beat %0d at edge %0d is beyond the %0d expected",
+                       label(which), index, cycle, out_count[which]));
+      end else begin
+        got = {1'b0, m_axis_tuser, 3'b000, m_axis_tlast, m_axis_tdata};
+        want = out_line[out_base[which] + index][135:0];
+        if (got != want) begin
+          if (mismatched < REPORT_LIMIT)
+            report_beat(which, index, got, want);
+          mismatched = mismatched + 1;
+          errors = errors + 1;
+        end
+      end
+      received[which] <= index + 1;
+      if (which == MAIN) begin
+        if (index == 0)
+          first_out_cycle <= cycle;
+        last_out_cycle <= cycle;
+      end
+    end
+
+    // Progress watchdog, counting only cycles in which the output may move
+    moved = (m_axis_tvalid && m_axis_tready) || (s_axis_tvalid && s_axis_tready);
+    if (moved || which == BARRED || which == NONE || draining)
+      quiet <= 0;
+    else if (m_axis_tready)
+      quiet <= quiet + 1;
+    if (quiet >= QUIET_LIMIT) begin
+      which = case_after;
+      fail($sformatf("no transfer for %0d cycles with m_axis_tready high at edge %0d, %0d of %0d input and %0d of %0d output beats of %s",
+                     QUIET_LIMIT, cycle, accepted[which], in_count[which], received[which],
+                     out_count[which], label(which)));
+      stop_run();
+    end
+  end
+
+  // End of run
+  task automatic finish_run;
+    real rate;
+
+    $display("%s: %0d of %0d input beats, %0d of %0d output beats, %0d cycles",
+             case_name[MAIN], accepted[MAIN], in_count[MAIN], received[MAIN], out_count[MAIN],
+             cycle);
+    if (stall_after >= 0 || ready_mode == "stretch")
+      $display("input held off for %0d cycles while the output was stalled", blocked_cycles);
+    if (ready_mode == "stretch" && blocked_cycles == 0)
+      fail("the output stalls never held off the input");
+    if (accepted[MAIN] != in_count[MAIN])
+      fail($sformatf("%0d of %0d input beats accepted", accepted[MAIN], in_count[MAIN]));
+    if (received[MAIN] != out_count[MAIN])
+      fail($sformatf("%0d output beats for %0d expected", received[MAIN], out_count[MAIN]));
+    if (mismatched > 0)
+      fail($sformatf("%0d of %0d output beats differ from the model", mismatched, received[PRE] + received[MAIN]));
+
+    if (figure_name != "" && received[MAIN] > 1) begin
+      rate = 2.0 * received[MAIN] / (last_out_cycle - first_out_cycle + 1);
+      $display("FIGURE %s %0.3f", figure_name, rate);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    stop_run();
+  endtask
+
+endmodule
