@@ -158,9 +158,11 @@ Ingest and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every ``s_axis`` input lands in a flop at the west edge, and ``s_axis_tready`` leaves
-one. A transfer enters a fixed-latency pipeline of three stages that never stalls:
-the input register, then the black-level subtraction and the gain product, then the
-rounding, offset and saturation. A configuration beat updates its register as it
+one. A transfer enters a fixed-latency pipeline that never stalls: the input register,
+then the black-level subtraction, then the gain product (which leaves its stage in
+carry-save form, with only the low fraction resolved), then the rounding, offset and
+saturation. A pixel beat reaches the input FIFO three cycles after it was registered
+at the port. A configuration beat updates its register as it
 passes the stage that reads that register, so the stream order of the interface
 holds with no extra control. The strip registers are copied into a pending set, and
 the pending set travels with the first beat of every ``strip_first`` row into the row
@@ -261,7 +263,10 @@ Lanes
 
 Each lane takes its operands for one step (the 15 frame samples of its site and the
 3x3 reference neighbourhood) into operand flops, then computes the fallback, the
-agreement count and weight, the composite and the blend over a few pipeline stages.
+agreement count and weight, the composite and the blend over seven pipeline stages:
+fallback and composite, threshold, bounds, compare and count, weight, blend products
+and blend sum. Products cross stage boundaries in carry-save form, because a 26-bit
+carry-propagate add alone takes about 420 ps at the slow corner.
 In four-frame mode a lane step is one cycle. In sixteen-frame mode a lane keeps its
 operands for four cycles and produces the four output pixels of its site, one a cycle,
 choosing group ``g`` for each. The lanes advance together, and their clock gate closes
@@ -271,10 +276,11 @@ Output
 ~~~~~~
 
 The output unit orders the lanes' pixels into beats (in sixteen-frame mode two lane
-cycles give the four beats of a group), puts them in a small FIFO, and sends them
+cycles give the four beats of a group) in its assembly registers and sends them
 through a two-entry skid buffer at the east edge. Only the skid buffer samples
-``m_axis_tready``, and the lanes see a registered ready with enough FIFO room for
-everything in flight.
+``m_axis_tready``. The whole lane pipeline stalls together and writes at most one beat
+for each cycle that it advances, so the lanes advance on a registered ready that says
+the skid buffer has a spare entry, and no FIFO is needed between them.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -360,8 +366,9 @@ control state only. ``s_axis_tready`` and the skid buffer's valid flops take the
 one stage earlier than the units, so the input stops accepting before any unit enters
 reset and the output stops presenting beats at the same time. The scan flops have no
 reset pin, so the piped reset also opens every clock gate, or a closed gate would keep
-its flops out of reset. Clock gates (ICGx1 with SE on ``scan_en``) sit on each lane
-and on the file's write groups. The SRAMs are disabled while ``scan_en`` is high. Full
+its flops out of reset. Clock gates (ICGx1 with SE on ``scan_en``) sit on every entry
+of the window file, on the operand flops and the pipeline of each lane and of the lane
+control, and on the output assembly registers. The SRAMs are disabled while ``scan_en`` is high. Full
 scan is inserted by the flow, in eight chains balanced by length.
 
 Refill schedule
@@ -554,3 +561,27 @@ W        Steps a cycle                 Pixels a cycle
 The input is faster than the lanes in this mode and waits at the overwrite rule, so
 these rates hold with the input always valid. At the planned W = 8 the bench's
 four-frame run measures 1.016 pixels a cycle.
+
+Size and window depth
+---------------------
+
+The window depth W moves the size of the design the most, and any W from 6 to 12
+keeps the sixteen-frame rate (Throughput). We set it from the first synthesis of the
+full RTL, with the flow's settings (flow/config.mk) and the slow-corner libraries,
+before scan and placement:
+
+=====  ==================  ===========================
+W      Synthesised cells   Cell and SRAM area (um2)
+=====  ==================  ===========================
+6      58,987              13,585
+7      60,384              13,804
+8      61,167              13,970
+=====  ==================  ===========================
+
+The plan aimed at about 50,000 placed cells, and no W in range comes near it. W = 6
+is the nearest and is the design's depth, about 18% over the aim at synthesis. The
+excess is in the datapath: the eight 14 by 12 bit gain products of ingest (about
+1,100 cells each) and the lanes, whose products and sums cross stage boundaries in
+carry-save form to meet 941 ps, came to about 33,000 cells against about 18,000 in the
+first estimate. Nothing was added or removed to move the count. At W = 6 the
+four-frame rate is 0.80 pixels a cycle (Throughput).

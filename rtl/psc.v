@@ -1,7 +1,7 @@
 // Sneezewort-PSC pixel-shift composite engine
 
 module psc #(
-  parameter WINDOW_DEPTH = 8
+  parameter WINDOW_DEPTH = 6
 ) (
   input  wire         clk,
   input  wire         rst_n,

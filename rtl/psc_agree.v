@@ -2,10 +2,10 @@
 //
 // For every frame other than the reference we test |s - e| <= t in the form
 // e - t <= s <= e + t, so only three colour bounds are computed and each frame
-// needs two compares. The stages are the threshold product, the bounds, the
-// compares with the count, and the weight. In sixteen-frame mode frames 4 to 15
-// are read straight from the lane's operand flops in the compare stage, which
-// still hold the step at that time.
+// needs two compares. The stages are the threshold, the bounds, the compares
+// with the count, and the weight. In sixteen-frame mode frames 4 to 15 are read
+// straight from the lane's operand flops in the compare stage, which still hold
+// the step at that time.
 
 module psc_agree (
   input  wire         clk,
@@ -49,44 +49,45 @@ module psc_agree (
     samples_3 <= samples_2;
   end
 
-  // Threshold products leave their stage in carry-save form, with only the
-  // carry out of the eight fraction bits resolved, so that t = offset + sum +
-  // carry + round. A bound outside 0 to 16383 passes every sample, so it is
-  // kept as a flag.
+  // Thresholds t = (256 offset + e * gain) >> 8 leave their stage in carry-save
+  // form, with only the carry out of the eight fraction bits resolved. A bound
+  // outside 0 to 16383 passes every sample, so it is kept as a flag.
   wire [89:0] channel_bounds;
 
   genvar c;
   genvar b;
   generate
     for (c = 0; c < 3; c = c + 1) begin : gen_channel
-      reg  [13:0]  product_sum;
-      reg  [13:0]  product_carry;
-      reg          product_round;
-      wire [175:0] partial_rows;
-      wire [21:0]  partial_sum;
-      wire [21:0]  partial_carry;
+      reg  [14:0]  threshold_sum;
+      reg  [14:0]  threshold_carry;
+      reg          threshold_round;
+      wire [206:0] partial_rows;
+      wire [22:0]  partial_sum;
+      wire [22:0]  partial_carry;
       wire [8:0]   fraction = partial_sum[7:0] + partial_carry[7:0];
       wire [13:0]  expected = fallback_2[14*c +: 14];
-      wire [15:0]  upper = expected + threshold_offset + product_sum + product_carry + product_round;
-      wire [16:0]  lower = {3'b000, expected} - {3'b000, threshold_offset} - {3'b000, product_sum} - {3'b000, product_carry} - {16'd0, product_round};
+      wire [15:0]  upper = expected + threshold_sum + threshold_carry + threshold_round;
+      wire [16:0]  lower = {3'b000, expected} - {2'b00, threshold_sum} - {2'b00, threshold_carry} - {16'd0, threshold_round};
 
       for (b = 0; b < 8; b = b + 1) begin : gen_row
-        assign partial_rows[22*b +: 22] = {8'd0, fallback_1[14*c +: 14] & {14{threshold_gain[b]}}} << b;
+        assign partial_rows[23*b +: 23] = {9'd0, fallback_1[14*c +: 14] & {14{threshold_gain[b]}}} << b;
       end
 
+      assign partial_rows[184 +: 23] = {1'b0, threshold_offset, 8'd0};
+
       psc_carry_save #(
-        .WIDTH (22),
-        .ROWS  (8)
-      ) u_product (
+        .WIDTH (23),
+        .ROWS  (9)
+      ) u_threshold (
         .rows  (partial_rows),
         .sum   (partial_sum),
         .carry (partial_carry)
       );
 
       always @(posedge clk) begin
-        product_sum <= partial_sum[21:8];
-        product_carry <= partial_carry[21:8];
-        product_round <= fraction[8];
+        threshold_sum <= partial_sum[22:8];
+        threshold_carry <= partial_carry[22:8];
+        threshold_round <= fraction[8];
       end
 
       assign channel_bounds[30*c +: 30] = {upper[15] | upper[14], upper[13:0], lower[16], lower[13:0]};

@@ -107,7 +107,6 @@ module psc_lane_control (
   reg [6:0]  control_6;
   reg [6:0]  control_7;
   reg [13:0] threshold_offset_1;
-  reg [13:0] threshold_offset_2;
   reg [8:0]  weight_map_1;
   reg [8:0]  weight_map_2;
   reg [8:0]  weight_map_3;
@@ -136,14 +135,13 @@ module psc_lane_control (
   always @(posedge lane_clk) begin
     threshold_gain <= config_0[24:17];
     threshold_offset_1 <= config_0[16:3];
-    threshold_offset_2 <= threshold_offset_1;
     weight_map_1 <= config_0[33:25];
     weight_map_2 <= weight_map_1;
     weight_map_3 <= weight_map_2;
     weight_map_4 <= weight_map_3;
   end
 
-  assign threshold_offset = threshold_offset_2;
+  assign threshold_offset = threshold_offset_1;
   assign sixteen = control_3[3];
   assign count_floor = weight_map_4[3:0];
   assign blend_slope = weight_map_4[8:4];
