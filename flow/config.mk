@@ -1,0 +1,75 @@
+# ORFS settings for psc
+
+export DESIGN_NAME = psc
+export DESIGN_NICKNAME = psc
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+# Sources
+RTL_LIST := $(shell cd $(PROJECT_DIR) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export VERILOG_FILES ?= $(if $(RTL_LIST),$(addprefix $(PROJECT_DIR)/,$(RTL_LIST)),$(wildcard $(PROJECT_DIR)/rtl/*.v))
+
+# The flow times scan_en free, so shift paths get hold repair at the functional period.
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PSC_SCAN_FREE = 1
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The platform assigns DONT_USE_CELLS after this file is read, so only an
+# override survives. DFFHQx4 has no scan twin and must never be mapped.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# ABC maps for delay and took SLVT for a third of the cells, over the 28%
+# limit, so Yosys maps to LVT and RVT only. The resizer swaps SLVT in where
+# timing needs it.
+ifneq ($(filter do-yosys%,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS += *_ASAP7_75t_SL
+endif
+
+# Floorplan
+# The core holds 7,900 um2 of cells (synthesis, scan flops and taps) and
+# 5,618 um2 of SRAM at 46%, in a die 1.6 times as tall as it is wide.
+export DIE_AREA = 0 0 139.05 222.48
+export CORE_AREA = 2.16 2.16 136.89 220.32
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Timing repair after the tree runs in clock.tcl, once the SRAM clocks are
+# back on the tree and the SDC has been read again against it.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export PSC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
