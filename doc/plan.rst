@@ -585,3 +585,44 @@ excess is in the datapath: the eight 14 by 12 bit gain products of ingest (about
 carry-save form to meet 941 ps, came to about 33,000 cells against about 18,000 in the
 first estimate. Nothing was added or removed to move the count. At W = 6 the
 four-frame rate is 0.80 pixels a cycle (Throughput).
+
+Timing budgets
+--------------
+
+The clock is 941 ps at the slow corner (SS, 0.63 V, 100 C), with 28 ps of setup and
+8 ps of hold uncertainty and 5% on-chip variation on cells and nets, early and late.
+The SRAM has a typical view only, so its delays carry 10% instead. All port budgets
+count from the mean clock arrival at the registers, as the constraints state them.
+
+==================================  ===========  ==========================================
+Interface or path                   Outside      Left inside the block
+==================================  ===========  ==========================================
+s_axis inputs and s_axis_tready     612 ps       329 ps less 28 ps of uncertainty, so
+                                                 every input lands in a flop at the west
+                                                 edge and TREADY leaves one
+m_axis outputs and m_axis_tready    400 ps       513 ps, for one flop and the pin buffer
+                                                 on each side of the east edge
+rst_n (function mode)               470 ps       half the period, to the flop at the
+                                                 north edge
+scan_en, scan_in, scan_out          282 ps       the scan enable tree in function mode
+(function mode)
+every port in shift mode            2.0 ns       of the 10 ns shift period
+==================================  ===========  ==========================================
+
+``rst_n`` and the scan ports have no budget in the specification, so we give them
+one that the chip can meet: half a period for a reset that is registered at once, and
+30% for the scan enable, which spreads to every scan flop.
+
+Two paths are fixed at one cycle by the architecture and carry no timing exception:
+
+* SRAM read data through the bank select into a window file entry. The SRAM's clock
+  to output is 218 ps, 240 ps with the 10% derate, which leaves about 600 ps for an
+  8:1 AND-OR bank select, a 4:1 word-position select and the wire from the macro's
+  pin to the channel between the SRAM columns.
+* A registered, one-hot read pointer through the read AND-OR of a slot (at most 9
+  entries at W = 6) into the lane operand flops. The pointer drives about 420 loads
+  a bit, so the flow must build a buffer tree for it rather than a chain.
+
+A short script (``scripts/onecycle_paths.tcl``) reports the worst slack of both
+classes from the routed database at each corner, and fails on an exception that
+touches either.

@@ -72,16 +72,31 @@ switch          16, 4, 16  3, 2, 3    1699/1664     Back-to-back strips with no 
                                                     16383 inside frame 8 of row C1). Selects 9 and
                                                     12 are sent and must be ignored. Strip C has a
                                                     constant weight of 15.
-gaps            16         4          1043/1024     Idle of 1 to 40 cycles on six frame-0 beats of
+gaps            16, 4      4, 5       1365/1344     Idle of 1 to 40 cycles on six frame-0 beats of
                                                     rows 1 to 3, and idle 255 before frame 8 of rows
                                                     1 and 3. A window read of a word that is not yet
-                                                    written gives wrong pixels.
-motion_edges    16, 4,     3, 3,      1604/1600     Phases 0 to 3, flat red 8000, green 1000 and
-                4, 16      2, 2                     blue 1000 at reset gains. Frames other than
-                                                    frame 0 read 14000 at sites 0, 1, 126 and 127 and
-                                                    in the first and last rows, so the fallback is
-                                                    used along every border. Every output pixel is
-                                                    (8000, 1000, 1000).
+                                                    written gives wrong pixels. A four-frame strip
+                                                    follows, with idle 255 inside the last frame of
+                                                    its first row, so the refill leaves the
+                                                    sixteen-frame strip while that row is still
+                                                    being written. Two more pauses of 255 in its
+                                                    last row (row 8 since reset) leave the refill
+                                                    waiting there for the last frame, whose beats
+                                                    then want the banks of the refill's pair reads.
+motion_edges    16, 4, 4,  3, 3, 2,   3920/3904     Phases 0 to 3, flat red 8000, green 1000 and
+                16, 16,    2, then 2                blue 1000 at reset gains. Frames other than
+                16, 16,    each                     frame 0 read 14000 at sites 0, 1, 126 and 127 and
+                16, 4, 4                            in the first and last rows, so the fallback is
+                                                    used along every border, and every output pixel
+                                                    of these strips is (8000, 1000, 1000). Six
+                                                    threshold strips follow, in every phase, with
+                                                    threshold gains 255, 170, 85, 64, 128 and 201
+                                                    and offsets from 0 to 1000. The reference frame
+                                                    is random, and every other sample lies exactly t
+                                                    or t + 1 from the fallback of its colour. With
+                                                    count floor 0 and blend slope 1 or 5, a
+                                                    threshold that is off by one changes the weight
+                                                    and so the output.
 pre_reset       16         4          1043/1024     Phase 2, black level 400, frame gains and
                                                     thresholds away from their reset values. Reset
                                                     cuts the traffic, and the output sent before it
@@ -93,9 +108,8 @@ long_stall      16         8          2067/2048     Phase 3. Eight rows use ever
                                                     for the long back-pressure and stall runs.
 ==============  =========  =========  ============  ================================================
 
-Every case reaches weights of 0 and 16 and, except ``motion_edges``, values in
-between. Across the cases the fallback is used at both side edges and in the first
-and last rows of a strip.
+Every case reaches weights of 0, 16 and values in between. Across the cases the
+fallback is used at both side edges and in the first and last rows of a strip.
 
 Bench runs
 ----------
@@ -181,7 +195,11 @@ long_stall           ``+test=long_stall +ready=stretch +seed=3``     stalls of h
 random ready         ``+test=workload +ready=random +seed=7``        ready toggling every few cycles,    R4
                                                                      checked beat for beat
 gaps                 ``+test=gaps``                                  idle gaps inside frame-0 segments   R5
-                                                                     and a long pause after frame 7
+                                                                     and a long pause after frame 7,
+                                                                     the refill changing strips while
+                                                                     the input still writes the row,
+                                                                     and input beats on the banks of a
+                                                                     waiting refill
 mid-traffic reset    ``+test=post_reset +pre=pre_reset``             reset while pixels are in flight,   R3, R7
                      ``+reset_after=400 +reset_cycles=4``            then a new strip from the first
                                                                      cycle after it
@@ -190,7 +208,9 @@ reset in a stall     ``+test=post_reset +pre=long_stall``            reset while
                      ``+reset_cycles=6``                             input is blocked, after which no
                                                                      stale pixel may come out
 motion_edges         ``+test=motion_edges``                          fallback along every border, in
-                                                                     both modes and all four phases
+                                                                     both modes and all four phases,
+                                                                     and samples at the agreement
+                                                                     threshold and one past it
 random both sides    ``+test=switch +ready=random +ready_pct=70``    strip changes with random ready     R2, R4
                      ``+gap_pct=10 +seed=11``                        and random input gaps
 one-cycle reset      ``+test=post_reset +pre=pre_reset``             the shortest reset in mid-traffic   R7

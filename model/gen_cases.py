@@ -81,6 +81,41 @@ class Scene:
         return value + self.rng.gauss(0.0, self.noise + 0.004 * abs(value))
 
 
+class ThresholdScene:
+    """Frames at the agreement threshold t of the reference fallback, or at t + 1.
+
+    Ingest must be at its reset values, so that a sample reaches the block as drawn,
+    and the strip must start at scene row 0.
+    """
+
+    def __init__(self, rng, rows, ceiling):
+        self.rng = rng
+        self.rows = rows
+        self.reference = [[rng.randint(0, ceiling) for _ in range(model.SITES)]
+                          for _ in range(rows)]
+        self.fallback = {}
+
+    def expected(self, x, r, phase):
+        if (x, r) not in self.fallback:
+            last = r == self.rows - 1
+            above = self.reference[r - 1 if r > 0 else 1]
+            below = self.reference[r - 1 if last else r + 1]
+            window = model.neighbourhood(above, self.reference[r], below, x)
+            self.fallback[x, r] = model.fallback(window, x, r, phase)
+        return self.fallback[x, r]
+
+    def sample(self, frame, x, r, settings):
+        if frame == 0:
+            return self.reference[r][x]
+        colour = model.frame_colour(frame, x, r, settings.phase)
+        e = self.expected(x, r, settings.phase)[colour]
+        t = settings.threshold_offset + ((e * settings.threshold_gain) >> 8)
+        distance = t + self.rng.randint(0, 1)
+        if e >= distance and self.rng.random() < 0.5:
+            return e - distance
+        return e + distance
+
+
 def raw_sample(target, black, gain, offset):
     """Sensor code that ingest maps back to about the target value."""
     raw = black + round((target - offset) * 1024 / max(gain, 1))
@@ -300,11 +335,20 @@ def gaps():
     case.config(model.mode_beat(1, 2), *case.frame_settings(16, 900),
                 model.agreement_beat(256, 32, 4, 3))
     case.strip(Scene(rng, 4.0, movers), rows=4, idle=idle, junk=True)
+
+    # Four-frame strip, rows 4 to 8 since reset. A pause in the last frame of row 4
+    # lets the refill leave the sixteen-frame strip while row 4 is still being
+    # written. Two pauses in row 8 leave the refill waiting there for the last frame,
+    # whose beats then want the banks of the refill's pair reads.
+    pauses = {(0, 50): 255, (4, 32): 255, (4, 48): 255}
+    case.config(model.mode_beat(0, 1), model.agreement_beat(200, 48, 0, 6))
+    case.strip(Scene(rng, -6.0, movers), rows=5, top=4,
+               idle=lambda r, position: pauses.get((r, position), 0), junk=True)
     return case
 
 
 def motion_edges():
-    """Flat red scene, with only the other frames moving at the strip borders."""
+    """Flat red scene moving only at the strip borders, then threshold strips."""
     case = Case('motion_edges', 5)
     flat = {model.RED: 8000, model.GREEN: 1000, model.BLUE: 1000}
     moving = 14000
@@ -322,6 +366,19 @@ def motion_edges():
     for sixteen, phase, rows in ((1, 0, 3), (0, 1, 3), (0, 2, 2), (1, 3, 2)):
         case.config(model.mode_beat(sixteen, phase))
         case.strip(EdgeScene(rows), rows=rows)
+
+    # Every compare sits at t or t + 1, and the weight follows the count one for one
+    # or five for one, so that a threshold off by one changes the output.
+    thresholds = (
+        (1, 0, 255, 20, 1), (1, 1, 170, 300, 1), (1, 2, 85, 1000, 1),
+        (1, 3, 64, 64, 1), (0, 0, 128, 0, 5), (0, 3, 201, 150, 5),
+    )
+    for sixteen, phase, gain, offset, slope in thresholds:
+        case.config(model.mode_beat(sixteen, phase),
+                    model.agreement_beat(offset, gain, 0, slope))
+        # keeps e + t + 1 within 14 bits
+        ceiling = (model.MAX_SAMPLE - 1 - offset) * 256 // (256 + gain)
+        case.strip(ThresholdScene(case.rng, 2, ceiling), rows=2)
     return case
 
 
