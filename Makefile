@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help ci signoff-quick signoff
 
