@@ -626,3 +626,76 @@ Two paths are fixed at one cycle by the architecture and carry no timing excepti
 A short script (``scripts/onecycle_paths.tcl``) reports the worst slack of both
 classes from the routed database at each corner, and fails on an exception that
 touches either.
+
+Floorplan
+---------
+
+The outline is 1.6 tall to 1 wide and was sized at 46% utilisation, counting the
+standard cells and the SRAMs over the core, from the first synthesis at W = 6:
+
+==========================================  ===========
+Item                                        Area (um2)
+==========================================  ===========
+synthesised standard cells                  7,198
+growth from plain to scan flops             577
+tap and tie cells                           170
+eight SRAMs (16.72 x 42 um each)            5,618
+total                                       13,563
+==========================================  ===========
+
+13,563 um2 at 46% asks for a core of 29,485 um2. On the ASAP7 grids (0.27 um rows,
+0.054 um sites) with a 2.16 um ring between die and core that gives the frozen
+outline:
+
+=====  =======================================  ====================
+Item   Corners (um)                             Size (um)
+=====  =======================================  ====================
+die    (0, 0) to (139.05, 222.48)               139.05 x 222.48
+core   (2.16, 2.16) to (136.89, 220.32)         134.73 x 218.16
+=====  =======================================  ====================
+
+The core area is 29,393 um2, so the sizing point is 46.1%. Placement, timing repair
+and the clock tree add buffers on top of that.
+
+The floorplan follows the data flow from west to east. The SRAMs stand in two columns
+of four, banks 0 to 3 (even rows) in the west column and banks 4 to 7 (odd rows) in
+the east column. The west column is mirrored (MY), so that the pins of both columns,
+which all sit on one edge of the macro on M4, face the 33.7 um channel between them.
+The bank select and the window file are placed in that channel. Ingest and the input
+FIFO fill the strip between the west edge and the west column (about a fifth of the
+core width), and the lanes and the output fill the 42 um between the east column and
+the east edge.
+
+==================  ==============  ======================  =============
+Item                Orientation     x (um)                  y (um)
+==================  ==============  ======================  =============
+banks 0 to 3        MY              27.76 to 44.48          12.19, 64.22,
+                                                            116.26, 168.29
+banks 4 to 7        R0              78.16 to 94.88          the same
+==================  ==============  ======================  =============
+
+Every SRAM has a placement keep-out of 2.16 um left and right and 1.08 um above and
+below, which also cuts the rows so that taps stand at the row ends. The stream pins
+are centred on their edges on M4, ``s_axis`` on the west and ``m_axis`` on the east,
+and the clock, reset and scan pins sit on the north edge on M5. The lane operand bus
+crosses the east column on M6, the only free horizontal layer over the macros.
+
+Signals route on M2 to M7. The supply is a grid of M1 rails with straps on M2 to M7
+and top straps on M8 and M9, fed over VDD and VSS block pins on M9. The IR-drop
+analysis counts 3 mW for each SRAM and must stay within 3% of the supply on each rail.
+
+Clocking
+--------
+
+There is one clock, which enters at the north edge. The tree is built with BUFx12 and
+BUFx8 cells, with the clock wires estimated on M5. The SRAM clock pins are taken off
+the clock net before the tree is built and hung on the register tree afterwards, so
+that the macros and the window file flops, which exchange data in one cycle both ways,
+see the same insertion delay. The clock gates of the window file entries and of the
+lanes are sinks of the same tree. The constraints are read again once the tree is
+built, so that the port budgets count from the propagated mean arrival, and timing
+and hold are then repaired.
+
+Scan shifts at 100 MHz through eight chains balanced by length (990 and 991 flops at
+W = 6). The chains are stitched by location after global placement, and the SRAMs are
+disabled while ``scan_en`` is high.

@@ -3,8 +3,12 @@
 # The flow sources this file before and after clock_tree_synthesis, in one
 # session. The tree builder would give the SRAMs a macro tree of their own,
 # clocked well apart from the window file flops that their data reaches in one
-# cycle. We take their clock pins off before the tree is built and hang each
-# one on the leaf net that clocks the nearest flops afterwards.
+# cycle. We take their clock pins off before the tree is built. Afterwards each
+# SRAM gets a BUFx12 of its own beside its clock pin, driven from the tree two
+# levels above the nearest register leaf buffer. The SRAM clock pin loads 25 fF,
+# so a buffer one level above the leaves still clocked the SRAMs 17 ps after
+# the flops, as did hanging them on a leaf net, and each SRAM input then
+# needed about seven hold buffers.
 
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -37,8 +41,8 @@ proc ungated {net} {
     return 1
 }
 
-# Ungated leaf clock nets that drive flops, with the location of their buffer
-proc leaf_clock_nets {} {
+# Leaf buffers of the ungated tree that clock flops
+proc leaf_buffers {} {
     set leaves {}
     set seen {}
     foreach inst [psc_scan_flops] {
@@ -49,31 +53,61 @@ proc leaf_clock_nets {} {
         dict set seen [$net getName] 1
         set driver [driver_of $net]
         if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] && [ungated $net]} {
-            dict set leaves [$net getName] [$driver getLocation]
+            lappend leaves $driver
         }
     }
     return $leaves
 }
 
+# The placement blockage around a macro
+proc keepout_of {inst} {
+    set box [$inst getBBox]
+    foreach blockage [[psc_block] getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax] && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+            return $area
+        }
+    }
+    return $box
+}
+
 proc attach_sram_clocks {} {
     set block [psc_block]
-    set leaves [leaf_clock_nets]
+    set leaves [leaf_buffers]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     foreach {bank inst} [psc_sram_banks] {
         set pin [$inst findITerm clk]
         lassign [$pin getAvgXY] found x y
         set best ""
         set best_distance 0
-        dict for {name location} $leaves {
-            lassign $location leaf_x leaf_y
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $name
+                set best $leaf
                 set best_distance $distance
             }
         }
-        $pin connect [$block findNet $best]
-        utl::info FLW 921 "SRAM bank $bank clocked from $best, [format %.1f [psc_um $best_distance]] um from its buffer."
+        set parent [[[driver_of [[$best findITerm A] getNet]] findITerm A] getNet]
+
+        # Buffer just outside the keep-out on the pin side
+        set buffer [odb::dbInst_create $block $master "clkbuf_sram_$bank"]
+        set net [odb::dbNet_create $block "clknet_sram_$bank"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        set box [keepout_of $inst]
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+            set buffer_x [expr {[$box xMin] - [$master getWidth]}]
+        } else {
+            set buffer_x [$box xMax]
+        }
+        $buffer setLocation $buffer_x $y
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 921 "SRAM bank $bank clocked from [$parent getName] by its own buffer, [format %.1f [psc_um $best_distance]] um from the nearest leaf buffer."
     }
+    global_connect
 }
 
 if {![info exists ::psc_sram_clocks_detached]} {
@@ -88,7 +122,12 @@ if {![info exists ::psc_sram_clocks_detached]} {
     set ::clock_tree_built 1
     source $::env(PSC_SDC)
     estimate_parasitics -placement
-    repair_timing_helper
+    repair_timing_helper -setup
+    repair_timing_helper -hold
     detailed_placement
     check_placement -verbose
+    estimate_parasitics -placement
+    report_tns
+    report_wns
+    report_worst_slack -min
 }

@@ -32,6 +32,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Every module keeps its hierarchy, so constants at module ports (the zero
+# rows of the carry-save adders) are propagated across the boundaries. Without
+# this, 4,600 tie cells fed full adders that did nothing.
+export SYNTH_OPT_HIER = 1
 
 # The platform assigns DONT_USE_CELLS after this file is read, so only an
 # override survives. DFFHQx4 has no scan twin and must never be mapped.
@@ -45,8 +49,9 @@ override DONT_USE_CELLS += *_ASAP7_75t_SL
 endif
 
 # Floorplan
-# The core holds 7,900 um2 of cells (synthesis, scan flops and taps) and
-# 5,618 um2 of SRAM at 46%, in a die 1.6 times as tall as it is wide.
+# The outline is frozen. The core holds 7,198 um2 of synthesised cells, 577 um2
+# more for the scan flops, 170 um2 of taps and ties and 5,618 um2 of SRAM at
+# 46%, in a die 1.6 times as tall as it is wide on the 0.27 um row grid.
 export DIE_AREA = 0 0 139.05 222.48
 export CORE_AREA = 2.16 2.16 136.89 220.32
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -68,8 +73,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export PSC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl

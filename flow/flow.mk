@@ -1,24 +1,40 @@
 # Block flow targets for psc, run from the repository root
 
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 BLOCK_DIR = build/psc
+VIEW_DIR = build/views
 ORFS_HOME = build/flow
 ORFS_RESULTS = $(ORFS_HOME)/results/asap7/psc/base
+ORFS_LOGS = $(ORFS_HOME)/logs/asap7/psc/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_HOME)) NUM_CORES=$(FLOW_CORES)
 
 RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.v))
 
 # A stage runs again when the content of its inputs changes. Each key holds a
-# hash of the inputs and of the previous stage's key, and is rewritten only when
-# that hash changes, so fresh checkout dates do not matter.
+# hash of the inputs, of the stage's own section of flow/config.mk and of the
+# previous stage's key, and is rewritten only when that hash changes, so fresh
+# checkout dates do not matter. Settings above the first stage heading count
+# as synthesis settings.
+config_section = awk 'BEGIN { keep = ("$(1)" == "Synthesis") } \
+	/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finish)$$/ { keep = ($$0 == "\# $(1)") } \
+	keep' flow/config.mk
+
 define stage_key
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
+	@{ sha256sum $(1); $(call config_section,$(2)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route finish stage_inputs check-place check-floorplan
+# A stage starts from the saved database of the one before it, whatever an
+# earlier experiment left in the ORFS results.
+define restore
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(BLOCK_DIR)/$(1).odb $(ORFS_RESULTS)/$(2).odb
+	cp $(BLOCK_DIR)/$(1).sdc $(ORFS_RESULTS)/$(2).sdc
+endef
+
+.PHONY: synth floorplan place cts grt route eco finish views stage_inputs check-place check-floorplan
 
 PLACED_ODB = $(BLOCK_DIR)/place.odb
 
@@ -26,58 +42,123 @@ synth: $(BLOCK_DIR)/synth.odb
 floorplan: $(BLOCK_DIR)/floorplan.odb
 place: $(BLOCK_DIR)/place.odb
 cts: $(BLOCK_DIR)/cts.odb
+grt: $(BLOCK_DIR)/grt.odb
 route: $(BLOCK_DIR)/route.odb
+eco: $(BLOCK_DIR)/eco.odb
 finish: $(BLOCK_DIR)/final.odb
 
 stage_inputs:
 
 $(BLOCK_DIR)/synth.key: stage_inputs
-	$(call stage_key,$(RTL_FILES) constraints/func.sdc flow/config.mk flow/flow.mk)
+	$(call stage_key,$(RTL_FILES) constraints/func.sdc,Synthesis)
 
 $(BLOCK_DIR)/floorplan.key: $(BLOCK_DIR)/synth.key stage_inputs
-	$(call stage_key,$< flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
+	$(call stage_key,$< flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,Floorplan)
 
 $(BLOCK_DIR)/place.key: $(BLOCK_DIR)/floorplan.key stage_inputs
-	$(call stage_key,$< flow/place.tcl)
+	$(call stage_key,$< flow/place.tcl,Placement)
 
 $(BLOCK_DIR)/cts.key: $(BLOCK_DIR)/place.key stage_inputs
-	$(call stage_key,$< flow/clock.tcl)
+	$(call stage_key,$< flow/clock.tcl,Clock tree)
 
-$(BLOCK_DIR)/route.key: $(BLOCK_DIR)/cts.key stage_inputs
-	$(call stage_key,$<)
+$(BLOCK_DIR)/grt.key: $(BLOCK_DIR)/cts.key stage_inputs
+	$(call stage_key,$<,Routing)
 
-$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/route.key stage_inputs
-	$(call stage_key,$<)
+$(BLOCK_DIR)/route.key: $(BLOCK_DIR)/grt.key stage_inputs
+	$(call stage_key,$<,Routing)
+
+$(BLOCK_DIR)/eco.key: $(BLOCK_DIR)/route.key stage_inputs
+	$(call stage_key,$< flow/extract.tcl flow/eco.tcl,Routing)
+
+$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/eco.key stage_inputs
+	$(call stage_key,$< flow/finish.tcl,Finish)
 
 # Synthesis
 $(BLOCK_DIR)/synth.odb: $(BLOCK_DIR)/synth.key
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_synth.sdc $(BLOCK_DIR)/synth.sdc
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BLOCK_DIR)/synth.v
 
 # Floorplan, SRAMs, pins, taps, grid and scan flops
 $(BLOCK_DIR)/floorplan.odb: $(BLOCK_DIR)/floorplan.key $(BLOCK_DIR)/synth.odb
+	$(call restore,synth,1_synth)
 	$(ORFS) do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(BLOCK_DIR)/floorplan.sdc
 
 # Global placement, scan chains, repair and detailed placement
 $(BLOCK_DIR)/place.odb: $(BLOCK_DIR)/place.key $(BLOCK_DIR)/floorplan.odb
+	$(call restore,floorplan,2_floorplan)
 	$(ORFS) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $@
+	cp $(ORFS_RESULTS)/3_place.sdc $(BLOCK_DIR)/place.sdc
 
+# Clock tree, then setup and hold repair against it
 $(BLOCK_DIR)/cts.odb: $(BLOCK_DIR)/cts.key $(BLOCK_DIR)/place.odb
+	$(call restore,place,3_place)
 	$(ORFS) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_RESULTS)/4_cts.sdc $(BLOCK_DIR)/cts.sdc
 
-$(BLOCK_DIR)/route.odb: $(BLOCK_DIR)/route.key $(BLOCK_DIR)/cts.odb
-	$(ORFS) do-route
+# Global route with repair
+$(BLOCK_DIR)/grt.odb: $(BLOCK_DIR)/grt.key $(BLOCK_DIR)/cts.odb
+	$(call restore,cts,4_cts)
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(BLOCK_DIR)/grt.sdc
+
+# Detailed route and filler cells
+$(BLOCK_DIR)/route.odb: $(BLOCK_DIR)/route.key $(BLOCK_DIR)/grt.odb
+	$(call restore,grt,5_1_grt)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
+	cp $(ORFS_RESULTS)/5_route.sdc $(BLOCK_DIR)/route.sdc
 
-$(BLOCK_DIR)/final.odb: $(BLOCK_DIR)/final.key $(BLOCK_DIR)/route.odb
-	$(ORFS) do-finish do-gds
+# Timing ECO on the routed database, from its extracted parasitics
+$(BLOCK_DIR)/eco.odb: $(BLOCK_DIR)/eco.key $(BLOCK_DIR)/route.odb
+	$(call restore,route,5_route)
+	PSC_EXTRACT_STEM=5_route $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ORFS_RESULTS)/5_4_eco.odb $@
+	cp $(ORFS_RESULTS)/5_route.sdc $(BLOCK_DIR)/eco.sdc
+
+# Final report and GDS. The ECO database takes the place of the stock fill
+# step's output, since the platform has no metal fill rules.
+$(BLOCK_DIR)/final.odb: $(BLOCK_DIR)/final.key $(BLOCK_DIR)/eco.odb
+	$(call restore,eco,6_1_fill)
+	cp $(BLOCK_DIR)/eco.sdc $(ORFS_RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $@
 	cp $(ORFS_RESULTS)/6_final.gds $(BLOCK_DIR)/final.gds
+	cp $(ORFS_RESULTS)/6_final.v $(BLOCK_DIR)/final.v
+	cp $(ORFS_RESULTS)/6_final.spef $(BLOCK_DIR)/final.spef
+	cp $(ORFS_RESULTS)/6_final.sdc $(BLOCK_DIR)/final.sdc
+
+# Hand-off views
+# Each Liberty view is written in a session with only its own corner loaded.
+VIEW_CORNERS = SS TT FF
+VIEWS = $(VIEW_DIR)/psc.gds $(VIEW_DIR)/psc.lef $(VIEW_DIR)/psc.v $(VIEW_DIR)/psc.spef $(VIEW_DIR)/psc.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/psc_$(corner).lib)
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/psc.gds $(VIEW_DIR)/psc.v $(VIEW_DIR)/psc.spef &: $(BLOCK_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(BLOCK_DIR)/final.gds $(VIEW_DIR)/psc.gds
+	cp $(BLOCK_DIR)/final.v $(VIEW_DIR)/psc.v
+	cp $(BLOCK_DIR)/final.spef $(VIEW_DIR)/psc.spef
+
+$(VIEW_DIR)/psc.lef $(VIEW_DIR)/psc.sdc &: $(BLOCK_DIR)/final.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	PSC_VIEW_DIR=$(abspath $(VIEW_DIR)) PSC_VIEW_DB=$(abspath $<) PSC_VIEW_CORNER= \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views
+
+$(VIEW_DIR)/psc_%.lib: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	PSC_VIEW_DIR=$(abspath $(VIEW_DIR)) PSC_VIEW_DB=$(abspath $<) PSC_VIEW_CORNER=$* \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$*
 
 # Placement gate: constraints in both modes, legality and supplies
 check-place: $(PLACED_ODB)

@@ -60,6 +60,10 @@ set height [um [$die dy]]
 set aspect [expr {$height / $width}]
 result outline [expr {abs($aspect - 1.6) <= 0.016}] [format "%.3f x %.3f um, %.3f tall to 1 wide" $width $height $aspect]
 
+# The outline is frozen, with the core 2.16 um inside the die on every side.
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.2f [um $value]}]
+result frozen_outline [expr {$outline eq {0.00 0.00 139.05 222.48 2.16 2.16 136.89 220.32}}] "die and core $outline"
+
 # Utilization
 set cell_area 0.0
 set macro_area 0.0
