@@ -12,8 +12,8 @@ Macro
 ================  ==================================================
 Item              Value
 ================  ==================================================
-Outline           OUTLINE_DIE
-Core              OUTLINE_CORE
+Outline           139.05 x 222.48 um (die)
+Core              134.73 x 218.16 um, inset 2.16 um
 Pins              stream input on the west edge, stream output on the
                   east edge, clock, reset and scan on the north edge
 Routing inside    M1 to M7 for signals, M8 and M9 for the supply

@@ -566,25 +566,28 @@ Size and window depth
 ---------------------
 
 The window depth W moves the size of the design the most, and any W from 6 to 12
-keeps the sixteen-frame rate (Throughput). We set it from the first synthesis of the
-full RTL, with the flow's settings (flow/config.mk) and the slow-corner libraries,
-before scan and placement:
+keeps the sixteen-frame rate (Throughput). We set it from synthesis of the full RTL
+with the flow's settings (flow/config.mk) and the slow-corner libraries, before scan
+and placement. The first counts carried about 5,900 cells of full adders and tie
+cells that served no function, because constants stopped at module ports (run
+w6-ties). With constants propagated across the ports:
 
 =====  ==================  ===========================
 W      Synthesised cells   Cell and SRAM area (um2)
 =====  ==================  ===========================
-6      58,987              13,585
-7      60,384              13,804
-8      61,167              13,970
+6      53,083              12,702
+7      54,195              12,882
+8      55,055              13,054
 =====  ==================  ===========================
 
-The plan aimed at about 50,000 placed cells, and no W in range comes near it. W = 6
-is the nearest and is the design's depth, about 18% over the aim at synthesis. The
-excess is in the datapath: the eight 14 by 12 bit gain products of ingest (about
-1,100 cells each) and the lanes, whose products and sums cross stage boundaries in
-carry-save form to meet 941 ps, came to about 33,000 cells against about 18,000 in the
-first estimate. Nothing was added or removed to move the count. At W = 6 the
-four-frame rate is 0.80 pixels a cycle (Throughput).
+The plan aimed at about 50,000 placed cells. W = 6 is the nearest and is the
+design's depth. The floorplan step removes the 3,929 buffers of synthesis, and the
+placed design at W = 6 holds 50,799 standard cells, taps aside (run w6-place). The
+clock tree and hold repair add a few thousand more. The excess over the first estimate is in the
+datapath: the eight 14 by 12 bit gain products of ingest (about 1,100 cells each)
+and the lanes, whose products and sums cross stage boundaries in carry-save form to
+meet 941 ps. Nothing was added or removed to move the count. At W = 6 the four-frame
+rate is 0.80 pixels a cycle (Throughput).
 
 Timing budgets
 --------------

@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is a flow run that reached the stage named. Slack is at SS in function mode
+with 5% OCV and the uncertainties; before the clock tree it is with ideal clocks and
+placement parasitics, so it is an estimate. Hold is at FF. The SRAM timing rests on
+the kit's typical-only view with a 10% derate.
+
+| Run | RTL | Stage reached | WNS (ps) | TNS (ps) | Hold WNS (ps) | GR overflow | DRC | Std cell area (um2) | Utilisation | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| w8-place | W = 8, lanes with carry-propagate products | placement | -119.5 | n/a | n/a | n/a | n/a | n/a | n/a | w8-place.rst |
+| w8-place-cs | W = 8, carry-save products | clock tree | +8.5 placed, -3.3 after tree | 0 placed | 2,404 hold buffers | n/a | n/a | n/a | 50.8% placed | w8-place.rst |
+| w6-ties | W = 6, hierarchy without constant propagation | floorplan (stopped) | n/a | n/a | n/a | n/a | n/a | 8,081 synthesised | n/a | w6-ties.rst |
+| w6-place | W = 6, constants propagated | placement | +38.8 | 0 | +57.3 on the file reads (estimate) | n/a | n/a | 7,766 | 45.5% | outline.rst |
+| w6-clock | W = 6 | clock tree | 0 after repair | 0 | 2,112 hold buffers | n/a | n/a | n/a | about 48% | w6-clock.rst |
+| w6-route-probe | W = 6, first tree | detailed route, iteration 0 (stopped) | n/a | n/a | n/a | 0 (16.5% of resources used) | 8,242 at 80% of iteration 0 | n/a | n/a | w6-route-probe.rst |
+
+The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
+(`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
