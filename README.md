@@ -15,8 +15,9 @@ Status
 ------
 
 Nothing is signed off yet. The RTL, the testbench, the constraints and the flow
-through placement are complete and pass CI. The clock tree is built, and the first
-route to GDS and the full sign-off run are the open work. The figures below come
+through placement are complete and pass CI. The clock tree is built and globally
+routed with no overflow. Detailed routing, the GDS and the full sign-off run
+(`make signoff`) are the open work, and the RTL is not frozen yet. The figures below come
 from commit 1c4e901 (CI run in a fresh clone, and the project's checks on its placed
 database) unless the run column names another run; the runs table is in
 runs/README.md.
@@ -29,7 +30,7 @@ runs/README.md.
 | Four-frame rate | stated by the design | 0.80 pixels a cycle at W = 6 | signoff bench | stated in doc/plan.rst |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI | met |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | signoff mutants, CI | met, one survivor listed |
-| Setup, function mode, SS | slack at least 0 | +38.8 ps placed, 0 after the tree's repair | w6-place, w6-clock | open until routed and extracted |
+| Setup, function mode, SS | slack at least 0 | +38.8 ps placed, +11.6 ps after global-route repair | w6-place, w6-route | open until routed and extracted |
 | Hold, both modes, FF | slack at least 0 | 2,112 hold buffers after the tree | w6-clock | open |
 | Shift mode timing | slack at least 0 | not run after placement | none | open |
 | SRAM to window file, one cycle | no exception, slack at least 0 | +290.4 ps SS setup, +253.4 ps FF hold, placed | scripts/onecycle_paths.tcl | open until routed |
@@ -40,7 +41,7 @@ runs/README.md.
 | Utilisation at sizing, outline | 46%, 1.6 tall to 1 wide | 46.1% at sizing, 45.5% placed, 139.05 x 222.48 um | outline.rst, check-floorplan | met, outline frozen |
 | Scan | full scan, eight chains | 7,916 scan flops in chains of 989 and 990, all shift | scripts/scan_shift.sh on the placed netlist | met at placement |
 | Static IR drop | at most 3% a rail | not run | none | open |
-| Routing, DRC, LVS | clean | global route with no overflow on the first tree | w6-route-probe | open |
+| Routing, DRC, LVS | clean | global route with no overflow, detailed route unfinished (1,117 violations at 90% of iteration 2) | w6-route | open |
 
 Documents
 ---------

@@ -14,6 +14,7 @@ the kit's typical-only view with a 10% derate.
 | w6-place | W = 6, constants propagated | placement | +38.8 | 0 | +57.3 on the file reads (estimate) | n/a | n/a | 7,766 | 45.5% | outline.rst |
 | w6-clock | W = 6 | clock tree | 0 after repair | 0 | 2,112 hold buffers | n/a | n/a | n/a | about 48% | w6-clock.rst |
 | w6-route-probe | W = 6, first tree | detailed route, iteration 0 (stopped) | n/a | n/a | n/a | 0 (16.5% of resources used) | 8,242 at 80% of iteration 0 | n/a | n/a | w6-route-probe.rst |
+| w6-route | W = 6, settled tree (SRAMs on their own BUFx12) | detailed route, iteration 2 (in progress when the work landed) | +11.6 after global-route repair | 0 | 49 hold buffers at global route | 0 (16.4% of resources used) | 1,788 after iteration 1, 1,117 at 90% of iteration 2 | 13,892 with SRAMs | 47% | w6-route.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
