@@ -11,11 +11,12 @@ include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: help ci signoff-quick signoff
+.PHONY: help ci signoff-quick signoff own-checks
 
 help:
 	@echo "make ci          checks run on every landing"
-	@echo "make signoff     full rebuild to GDS and sign-off"
+	@echo "make signoff     full rebuild to GDS, sign-off and the own checks"
+	@echo "make views       hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC"
 
 # Landing checks
 ci: model-test cases-check
@@ -28,5 +29,13 @@ ci: model-test cases-check
 signoff-quick:
 	$(SIGNOFF) run signoff/psc.toml --only lock,design,bench
 
+# Full rebuild to GDS, the sign-off command on the whole design, and the
+# project's own checks on the final database. Both run, whatever the first gives.
 signoff: finish
-	$(SIGNOFF) run signoff/psc.toml
+	@status=0; \
+	scripts/own_checks.sh || status=1; \
+	$(SIGNOFF) run signoff/psc.toml || status=1; \
+	exit $$status
+
+own-checks:
+	scripts/own_checks.sh

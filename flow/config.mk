@@ -80,6 +80,14 @@ export SETUP_SLACK_MARGIN = 5
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Repair after global routing keeps more margin than the tree's: on the first
+# route, detailed routing took 8 ps of setup and 12 ps of hold from the
+# global-route figures, and left hold misses of up to 7 ps on input ports
+# (run w6-route).
+ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
+endif
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl

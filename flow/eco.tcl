@@ -1,17 +1,32 @@
 # psc timing ECO on the routed database
+#
+# The last setup and hold misses after detailed routing are mended by
+# threshold-voltage swaps only. The R, L and SL flavours of an ASAP7 cell share
+# one layout but for the implant, so a swap moves no pin and needs no new wire:
+# the routed wires, the fill and the extracted parasitics all stand. Speed
+# rises from R to L to SL.
+#
+# Setup: cells on a failing path are swapped one flavour faster, as long as the
+# hold slack at their outputs keeps HOLD_GUARD. Hold: cells on a failing path
+# are swapped one flavour slower, as long as the setup slack at their outputs
+# keeps SETUP_GUARD. A miss that no swap mends is reported with its figure and
+# left standing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Parasitics
-# Nets that the repair changes are estimated from placement, the rest keep
-# their extracted values.
-estimate_parasitics -placement
+# Parasitics extracted from the routed wires, read for each corner.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
+
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_guard [expr {$hold_margin + 10}]
+set setup_guard [expr {$setup_margin + 20}]
+set max_passes 20
 
 proc report_slack {label} {
     foreach corner $::env(CORNERS) {
@@ -20,68 +35,144 @@ proc report_slack {label} {
             [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
     }
 }
-report_slack before
 
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
-    puts "No violations, the routed database is kept."
-    write_db $::env(RESULTS_DIR)/5_4_eco.odb
-    exit
-}
-
-# What the repair touches
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-}
-set places_before [dict create]
-foreach inst [$block getInsts] {
-    dict set places_before [$inst getName] [$inst getLocation]
-}
-
-# Repair
-# Filler cells leave no room for hold buffers, so they come out first.
-remove_fillers
-repair_timing_helper
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-global_connect
-
-# Wires of every net whose pins changed or whose cells moved are removed, and
-# the router joins them again from fresh guides.
-set touched [dict create]
-foreach net [$block getNets] {
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set touched $name $net
+# The flavour of a master, and the master one step faster or slower, or "".
+proc flavour_step {master_name step} {
+    set order {R L SL}
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour]} {
+        return ""
     }
+    set index [expr {[lsearch $order $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set name "$stem[lindex $order $index]"
+    if {[[ord::get_db] findMaster $name] eq "NULL" || [get_lib_cells -quiet */$name] eq ""} {
+        return ""
+    }
+    return $name
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places_before $name] || [dict get $places_before $name] ne [$inst getLocation]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+
+# Worst slack over the output pins of an instance, setup (max) or hold (min).
+proc output_slack {inst_name kind} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
+        set slack [get_property $pin slack_$kind]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Instances that drive a data pin on the path, endpoint side first. The
+# capturing register is left out; the launching one is kept.
+proc path_drivers {path} {
+    set names {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set inst [get_full_name [get_cells -of_objects $pin]]
+            if {[lsearch -exact $names $inst] < 0} {
+                lappend names $inst
             }
         }
     }
+    return [lreverse $names]
 }
-utl::info FLW 931 "ECO reroutes [dict size $touched] nets."
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+
+proc endpoint_name {path} {
+    return [get_full_name [get_property $path endpoint]]
+}
+
+report_slack before
+set swaps 0
+set swap_log {}
+
+# Setup
+for {set pass 0} {$pass < $max_passes} {incr pass} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
+    if {[llength $paths] == 0} {
+        break
+    }
+    # Paths go stale once a cell is swapped, so their cells are read first.
+    set driver_lists [lmap path $paths {path_drivers $path}]
+    set changed 0
+    set done {}
+    foreach drivers $driver_lists {
+        foreach inst $drivers {
+            if {[dict exists $done $inst]} {
+                break
+            }
+            set master [get_property [get_cells $inst] ref_name]
+            set faster [flavour_step $master 1]
+            if {$faster eq "" || [output_slack $inst min] < $hold_guard} {
+                continue
+            }
+            replace_cell $inst $faster
+            dict set done $inst 1
+            lappend swap_log "setup $inst $master -> $faster"
+            incr swaps
+            incr changed
+            break
+        }
+    }
+    if {$changed == 0} {
+        break
     }
 }
 
-source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# Hold
+for {set pass 0} {$pass < $max_passes} {incr pass} {
+    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set driver_lists [lmap path $paths {path_drivers $path}]
+    set changed 0
+    set done {}
+    foreach drivers $driver_lists {
+        foreach inst $drivers {
+            if {[dict exists $done $inst]} {
+                break
+            }
+            set master [get_property [get_cells $inst] ref_name]
+            set slower [flavour_step $master -1]
+            if {$slower eq "" || [output_slack $inst max] < $setup_guard} {
+                continue
+            }
+            replace_cell $inst $slower
+            dict set done $inst 1
+            lappend swap_log "hold $inst $master -> $slower"
+            incr swaps
+            incr changed
+            break
+        }
+    }
+    if {$changed == 0} {
+        break
+    }
+}
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-estimate_parasitics -placement
+foreach line $swap_log {
+    puts "swap: $line"
+}
+utl::info FLW 935 "$swaps threshold-voltage swaps."
+
+# Misses that stand
+# Timing is brought up from the parasitics again, since figures read after many
+# swaps in one session have come out wrong.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+foreach {kind margin} [list max $setup_margin min $hold_margin] {
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        utl::warn FLW 936 [format "%s miss left at %s: %.1f ps" \
+            [expr {$kind eq "max" ? "Setup" : "Hold"}] [endpoint_name $path] [get_property $path slack]]
+    }
+}
 report_slack after
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

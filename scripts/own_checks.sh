@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# The project's own checks on the final database, against signoff/pending
+set -uo pipefail
+
+usage="usage: scripts/own_checks.sh [DB [SPEF [NETLIST]]]
+Runs each of the project's own checks (make targets) on the routed database DB
+(default build/psc/final.odb), its extracted parasitics SPEF (default
+build/psc/final.spef) and its netlist NETLIST (default build/psc/final.v), and
+prints one line a check. A check that fails passes here only while
+signoff/pending holds a row under its name (a key without a colon); a row whose
+check passes is an error too, as it is for the sign-off command's own rows.
+Logs go to build/checks/own/NAME.log. Exits 1 on any error.
+To see it fail, name a database that does not exist:
+  scripts/own_checks.sh build/psc/none.odb"
+case "${1:-}" in
+  -h|--help) echo "$usage"; exit 0 ;;
+esac
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+db=${1:-build/psc/final.odb}
+spef=${2:-build/psc/final.spef}
+netlist=${3:-build/psc/final.v}
+pending=signoff/pending
+logs=build/checks/own
+mkdir -p "$logs"
+
+# name and make command line of each check
+checks=(
+  "onecycle-paths|onecycle-paths DB=$db SPEF_SS=$spef SPEF_FF=$spef"
+  "slvt-share|slvt-share DB=$db"
+  "scan-shift|scan-shift NETLIST=$netlist"
+  "clock-report|clock-report DB=$db SPEF_SS=$spef SPEF_FF=$spef"
+  "check-floorplan|check-floorplan PLACED_ODB=$db"
+  "four-state|four-state"
+  "pixel-rate|pixel-rate"
+)
+
+pending_reason() {
+  [ -f "$pending" ] || return 1
+  awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' "$pending"
+}
+
+errors=0
+for entry in "${checks[@]}"; do
+  name=${entry%%|*}
+  command=${entry#*|}
+  if [ ! -f "$db" ] && [ "$name" != four-state ] && [ "$name" != pixel-rate ]; then
+    result=1
+    echo "no database $db" > "$logs/$name.log"
+  else
+    # shellcheck disable=SC2086
+    make --no-print-directory $command > "$logs/$name.log" 2>&1
+    result=$?
+  fi
+  if reason=$(pending_reason "$name"); then
+    if [ $result -eq 0 ]; then
+      echo "ERROR $name: passes, but signoff/pending holds a row for it"
+      errors=$((errors + 1))
+    else
+      echo "OPEN  $name: failed, pending: $reason"
+    fi
+  elif [ $result -eq 0 ]; then
+    echo "PASS  $name"
+  else
+    echo "FAIL  $name (see $logs/$name.log)"
+    errors=$((errors + 1))
+  fi
+done
+
+if [ $errors -gt 0 ]; then
+  echo "OWN CHECKS FAIL ($errors)"
+  exit 1
+fi
+echo "OWN CHECKS PASS"
