@@ -238,10 +238,10 @@ Slots  Content                          Depth     Read at
 3      frame 0, rows r-1, r and r+1     W + 3     x-1 to x+2
 =====  ===============================  ========  ================
 
-At W = 8 that is 153 entries of 14 bits (2,142 bits) and 30 + 12 = 42 read ports. The
-read pointer of the next step is registered and decoded one-hot a cycle ahead, so a
-read is one AND-OR level per port, and the mirrored border sites (``x-1`` at site 0,
-``x+2`` at site 126) are chosen in the same decode.
+At W = 6 that is 117 entries of 14 bits (1,638 bits), 153 at W = 8, and 30 + 12 = 42
+read ports. The read pointer of the next step is registered and decoded one-hot a
+cycle ahead, so a read is one AND-OR level per port, and the mirrored border sites
+(``x-1`` at site 0, ``x+2`` at site 126) are chosen in the same decode.
 
 Each of the two write ports takes two SRAM words from two different banks in a cycle,
 so the file takes up to four words a cycle, on four word lanes. The refill issues reads
@@ -290,7 +290,7 @@ named ``reset`` and every flop on ``clk`` or on a gated copy of it from
 ``psc_clock_gate``. Samples are 14 bits. The top ``psc`` instantiates ``psc_reset``,
 ``psc_ingest``, ``psc_row_buffer`` (which holds ``psc_row_write``, ``psc_row_store``
 with eight ``psc_sram`` in ``gen_bank[0..7]``, ``psc_refill`` and ``psc_window``),
-the lanes and ``psc_output``, and passes ``WINDOW_DEPTH`` (default 8, legal 6 to 12)
+the lanes and ``psc_output``, and passes ``WINDOW_DEPTH`` (6 in this design, legal 6 to 12)
 to ``psc_row_buffer``. ``scan_out`` is tied low in the RTL, and the flow stitches the
 chains to it.
 
@@ -699,6 +699,6 @@ lanes are sinks of the same tree. The constraints are read again once the tree i
 built, so that the port budgets count from the propagated mean arrival, and timing
 and hold are then repaired.
 
-Scan shifts at 100 MHz through eight chains balanced by length (990 and 991 flops at
+Scan shifts at 100 MHz through eight chains balanced by length (989 and 990 flops at
 W = 6). The chains are stitched by location after global placement, and the SRAMs are
 disabled while ``scan_en`` is high.

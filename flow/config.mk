@@ -80,13 +80,16 @@ export SETUP_SLACK_MARGIN = 5
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Repair after global routing keeps more margin than the tree's: on the first
-# route, detailed routing took 8 ps of setup and 12 ps of hold from the
-# global-route figures, and left hold misses of up to 7 ps on input ports
-# (run w6-route).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prep.tcl
+export PSC_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# Repair after global routing aims below the slew limit and above the setup
+# target, since the routed, extracted wires are heavier than the global-route
+# estimate: the first route ended 96 pins over 320 ps of slew at SS (up to
+# 370 ps) and 8 ps short of its setup figure (run w6-route).
 ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
-export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 endif
 
 # Finish

@@ -34,7 +34,7 @@ define restore
 	cp $(BLOCK_DIR)/$(1).sdc $(ORFS_RESULTS)/$(2).sdc
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish views stage_inputs check-place check-floorplan
+.PHONY: synth floorplan place cts grt route eco finish views images stage_inputs check-place check-floorplan
 
 PLACED_ODB = $(BLOCK_DIR)/place.odb
 
@@ -62,7 +62,7 @@ $(BLOCK_DIR)/cts.key: $(BLOCK_DIR)/place.key stage_inputs
 	$(call stage_key,$< flow/clock.tcl,Clock tree)
 
 $(BLOCK_DIR)/grt.key: $(BLOCK_DIR)/cts.key stage_inputs
-	$(call stage_key,$<,Routing)
+	$(call stage_key,$< flow/route_prep.tcl,Routing)
 
 $(BLOCK_DIR)/route.key: $(BLOCK_DIR)/grt.key stage_inputs
 	$(call stage_key,$<,Routing)
@@ -102,7 +102,7 @@ $(BLOCK_DIR)/cts.odb: $(BLOCK_DIR)/cts.key $(BLOCK_DIR)/place.odb
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_RESULTS)/4_cts.sdc $(BLOCK_DIR)/cts.sdc
 
-# Global route with repair
+# Scan port buffers, global route with repair
 $(BLOCK_DIR)/grt.odb: $(BLOCK_DIR)/grt.key $(BLOCK_DIR)/cts.odb
 	$(call restore,cts,4_cts)
 	$(ORFS) do-5_1_grt
@@ -172,3 +172,14 @@ check-place: $(PLACED_ODB)
 # Floorplan and scan targets
 check-floorplan: $(PLACED_ODB)
 	CHECK_DB=$< openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+# Layout pictures: the final layout, and the estimated congestion at global route
+images: $(BLOCK_DIR)/final.png $(BLOCK_DIR)/grt_congestion.png
+
+$(BLOCK_DIR)/final.png: $(BLOCK_DIR)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PSC_IMAGE_DB=$< PSC_IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BLOCK_DIR)/final_png.log 2>&1
+
+$(BLOCK_DIR)/grt_congestion.png: $(BLOCK_DIR)/grt.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PSC_IMAGE_CONGESTION=1 PSC_IMAGE_DB=$< PSC_IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BLOCK_DIR)/grt_congestion_png.log 2>&1
