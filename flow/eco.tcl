@@ -7,10 +7,12 @@
 # rises from R to L to SL.
 #
 # Setup: cells on a failing path are swapped one flavour faster, as long as the
-# hold slack at their outputs keeps HOLD_GUARD. Hold: cells on a failing path
-# are swapped one flavour slower, as long as the setup slack at their outputs
-# keeps SETUP_GUARD. A miss that no swap mends is reported with its figure and
-# left standing.
+# hold slack at their outputs keeps hold_guard. Slew: the driver of each pin
+# over its slew limit is swapped one flavour faster (a faster flavour drives
+# harder), under the same guard. Hold: cells on a failing path are swapped one
+# flavour slower, as long as the setup slack at their outputs keeps setup_guard
+# and their output slew stays under 80% of the limit. A miss that no swap mends
+# is reported with its figure and left standing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -84,6 +86,32 @@ proc path_drivers {path} {
     return [lreverse $names]
 }
 
+# Pins over their slew limit at any corner, from the checker's own report.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Worst slew over the output pins of an instance, against the slew limit.
+proc output_slew {inst_name} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 proc endpoint_name {path} {
     return [get_full_name [get_property $path endpoint]]
 }
@@ -125,6 +153,45 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
     }
 }
 
+# Slew
+# The max_transition of the ASAP7 cells' Liberty views, in ps.
+set slew_limit 320
+for {set pass 0} {$pass < $max_passes} {incr pass} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        foreach driver_pin $driver {
+            set inst [get_full_name [get_cells -of_objects $driver_pin]]
+            if {[lsearch -exact $drivers $inst] < 0} {
+                lappend drivers $inst
+            }
+        }
+    }
+    set changed 0
+    foreach inst $drivers {
+        set master [get_property [get_cells $inst] ref_name]
+        set faster [flavour_step $master 1]
+        if {$faster eq "" || [output_slack $inst min] < $hold_guard} {
+            continue
+        }
+        replace_cell $inst $faster
+        lappend swap_log "slew $inst $master -> $faster"
+        incr swaps
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+
 # Hold
 for {set pass 0} {$pass < $max_passes} {incr pass} {
     set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
@@ -141,7 +208,8 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
             }
             set master [get_property [get_cells $inst] ref_name]
             set slower [flavour_step $master -1]
-            if {$slower eq "" || [output_slack $inst max] < $setup_guard} {
+            if {$slower eq "" || [output_slack $inst max] < $setup_guard
+                    || [output_slew $inst] > 0.8 * $slew_limit} {
                 continue
             }
             replace_cell $inst $slower
@@ -167,6 +235,9 @@ utl::info FLW 935 "$swaps threshold-voltage swaps."
 # swaps in one session have come out wrong.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+foreach name [slew_violators] {
+    utl::warn FLW 937 "Slew miss left at $name."
 }
 foreach {kind margin} [list max $setup_margin min $hold_margin] {
     foreach path [find_timing_paths -path_delay $kind -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {

@@ -21,11 +21,24 @@ antenna violations                  0
 cell and SRAM area                  13,892 um2 (47%)
 ==================================  ==================
 
-Detailed routing is the long step. With eight threads and about 22 GB it took about
-35 minutes for the first pass (14,532 violations), and the repair iterations brought
-that to 1,788 after iteration 1 and 1,117 at 90% of iteration 2, when the work had to
-land. The run was not finished, so there is no routed database, no extraction and no
-sign-off of it yet.
+Detailed routing is the long step. With eight threads and about 22 GB (23 GB at the
+peak) it ran seven passes in 2 h 45 min (2 h 50 min for the whole step with fill):
 
-Not checked: the final violation count, timing with extracted parasitics, the GDS,
-DRC, LVS and IR drop.
+=========  ==========  ===========
+Pass       Violations  Time
+=========  ==========  ===========
+0          14,532      31 min
+1          1,788       43 min
+2          1,040       33 min
+3          32          17 min
+4          4           11 min
+5          4           7 min
+6          0           22 min
+=========  ==========  ===========
+
+Most of the violations of the first passes were end-of-line keep-outs, spacing and
+shorts on M2 and M3, where the pins and the pin access lie.
+
+From the extracted parasitics (``flow/extract.tcl``) the routed database read
+-3.2 ps of setup at SS on one endpoint and -7.0 ps of hold at FF (44 endpoints, total
+-17.6 ps), in the flow's own timing. Run w6-route-eco continues from this database.
