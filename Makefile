@@ -31,10 +31,11 @@ signoff-quick:
 
 # Full rebuild to GDS, the sign-off command on the whole design, and the
 # project's own checks on the final database. Both run, whatever the first gives.
+# RECORD=1 writes the run's figures to runs/signoff.csv, for a release.
 signoff: finish
 	@status=0; \
 	scripts/own_checks.sh || status=1; \
-	$(SIGNOFF) run signoff/psc.toml || status=1; \
+	$(SIGNOFF) run signoff/psc.toml $(if $(RECORD),--record) || status=1; \
 	exit $$status
 
 own-checks:
