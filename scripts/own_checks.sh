@@ -31,7 +31,7 @@ checks=(
   "slvt-share|slvt-share DB=$db"
   "scan-shift|scan-shift NETLIST=$netlist"
   "clock-report|clock-report DB=$db SPEF_SS=$spef SPEF_FF=$spef"
-  "check-floorplan|check-floorplan PLACED_ODB=$db"
+  "check-floorplan|check-floorplan PLACED_ODB=$db -o $db"
   "four-state|four-state"
   "pixel-rate|pixel-rate"
 )
