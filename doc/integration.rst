@@ -16,8 +16,9 @@ Outline           139.05 x 222.48 um (die)
 Core              134.73 x 218.16 um, inset 2.16 um
 Pins              stream input on the west edge, stream output on the
                   east edge, clock, reset and scan on the north edge
-Routing inside    M1 to M7 for signals, M8 and M9 for the supply
-Supply pins       VDD and VSS straps on M9
+Routing inside    M2 to M7 for signals, M1 to M9 for the supply
+Supply pins       VDD and VSS straps on M9, 1.6 um wide at a
+                  21.6 um pitch, six of each
 ================  ==================================================
 
 The chip's own routing may cross the macro on M8 and M9 only where it keeps clear of
@@ -68,8 +69,12 @@ share of the total.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views``: the GDS, a LEF
-abstract, Liberty for the slow, typical and fast corners (each written in a session
-with only that corner loaded), the routed netlist, SPEF for each corner and the SDC
-of each mode. The SRAM timing rests on the kit's typical-only view with a 10%
-derate, so figures that depend on it are estimates.
+``make views`` writes the hand-off views under ``build/views``: the GDS
+(``psc.gds``), a LEF abstract (``psc.lef``), Liberty for the slow, typical and fast
+corners (``psc_SS.lib``, ``psc_TT.lib``, ``psc_FF.lib``, each written in a session
+with only that corner loaded and with the input driving cell left out of its arcs),
+the routed netlist (``psc.v``), the SPEF (``psc.spef``; one set of extraction rules
+serves every corner) and the function-mode SDC as the block reads it after its clock
+tree (``psc.sdc``). The shift-mode constraints are ``constraints/shift.sdc``. The SRAM
+timing rests on the kit's typical-only view with a 10% derate, so figures that depend
+on it are estimates.

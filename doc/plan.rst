@@ -683,9 +683,14 @@ are centred on their edges on M4, ``s_axis`` on the west and ``m_axis`` on the e
 and the clock, reset and scan pins sit on the north edge on M5. The lane operand bus
 crosses the east column on M6, the only free horizontal layer over the macros.
 
-Signals route on M2 to M7. The supply is a grid of M1 rails with straps on M2 to M7
-and top straps on M8 and M9, fed over VDD and VSS block pins on M9. The IR-drop
-analysis counts 3 mW for each SRAM and must stay within 3% of the supply on each rail.
+Signals route on M2 to M7. The supply is a grid of rails on M1 and M2 with straps on
+M5 (0.12 um at a 5.4 um pitch), M6 and M7 (0.288 and 0.544 um at 10.8 um) and M8 and
+M9 (1.6 um at 21.6 um), fed over VDD and VSS block pins on the M9 straps. Over the
+SRAMs, whose supply pins are M4 bars, M5 straps at a 2.16 um pitch join the bars to
+M6. The IR-drop analysis counts 3 mW for each SRAM and must stay within 3% of the
+supply on each rail. The first grid, with M5 at 10.8 um and M6 and M7 at 21.6 um,
+dropped 7.49% at the SRAM of bank 5 (run w6-route-eco); halving both pitches cut the
+flow's estimate of the drop by a factor of 4.2 (run pdn-probe).
 
 Clocking
 --------
@@ -702,3 +707,20 @@ and hold are then repaired.
 Scan shifts at 100 MHz through eight chains balanced by length (989 and 990 flops at
 W = 6). The chains are stitched by location after global placement, and the SRAMs are
 disabled while ``scan_en`` is high.
+
+Freeze
+------
+
+The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit caa75f9
+(``WINDOW_DEPTH`` = 6), which every run from w6-place on has built. Any later change
+to it needs a reason from a report, a review finding or a failing test, named in its
+commit.
+
+The outline is frozen with it. At 46% utilisation and 1.6 tall to 1 wide (Floorplan):
+
+=====  =======================================  ====================
+Item   Corners (um)                             Size (um)
+=====  =======================================  ====================
+die    (0, 0) to (139.05, 222.48)               139.05 x 222.48
+core   (2.16, 2.16) to (136.89, 220.32)         134.73 x 218.16
+=====  =======================================  ====================

@@ -29,6 +29,8 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_guard [expr {$hold_margin + 10}]
 set setup_guard [expr {$setup_margin + 20}]
 set max_passes 20
+# The max_transition of the ASAP7 cells' Liberty views, in ps.
+set slew_limit 320
 
 proc report_slack {label} {
     foreach corner $::env(CORNERS) {
@@ -120,42 +122,55 @@ report_slack before
 set swaps 0
 set swap_log {}
 
-# Setup
-for {set pass 0} {$pass < $max_passes} {incr pass} {
-    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
-    if {[llength $paths] == 0} {
-        break
-    }
-    # Paths go stale once a cell is swapped, so their cells are read first.
-    set driver_lists [lmap path $paths {path_drivers $path}]
-    set changed 0
-    set done {}
-    foreach drivers $driver_lists {
-        foreach inst $drivers {
-            if {[dict exists $done $inst]} {
+# Swaps along failing paths, up to max_passes rounds. kind is max (setup) or
+# min (hold); each cell on a path below margin moves one flavour by step, unless
+# its outputs would break the guard. At most one cell a path changes a round.
+proc swap_along_paths {kind margin step label} {
+    global max_passes hold_guard setup_guard slew_limit swaps swap_log
+    for {set pass 0} {$pass < $max_passes} {incr pass} {
+        set paths [find_timing_paths -path_delay $kind -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+        if {[llength $paths] == 0} {
+            return
+        }
+        # Paths go stale once a cell is swapped, so their cells are read first.
+        set driver_lists [lmap path $paths {path_drivers $path}]
+        set changed 0
+        set done {}
+        foreach drivers $driver_lists {
+            foreach inst $drivers {
+                if {[dict exists $done $inst]} {
+                    break
+                }
+                set master [get_property [get_cells $inst] ref_name]
+                set target [flavour_step $master $step]
+                if {$target eq ""} {
+                    continue
+                }
+                if {$kind eq "max" && [output_slack $inst min] < $hold_guard} {
+                    continue
+                }
+                if {$kind eq "min" && ([output_slack $inst max] < $setup_guard
+                        || [output_slew $inst] > 0.8 * $slew_limit)} {
+                    continue
+                }
+                replace_cell $inst $target
+                dict set done $inst 1
+                lappend swap_log "$label $inst $master -> $target"
+                incr swaps
+                incr changed
                 break
             }
-            set master [get_property [get_cells $inst] ref_name]
-            set faster [flavour_step $master 1]
-            if {$faster eq "" || [output_slack $inst min] < $hold_guard} {
-                continue
-            }
-            replace_cell $inst $faster
-            dict set done $inst 1
-            lappend swap_log "setup $inst $master -> $faster"
-            incr swaps
-            incr changed
-            break
         }
-    }
-    if {$changed == 0} {
-        break
+        if {$changed == 0} {
+            return
+        }
     }
 }
 
+# Setup
+swap_along_paths max $setup_margin 1 setup
+
 # Slew
-# The max_transition of the ASAP7 cells' Liberty views, in ps.
-set slew_limit 320
 for {set pass 0} {$pass < $max_passes} {incr pass} {
     set drivers {}
     foreach name [slew_violators] {
@@ -193,37 +208,7 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
 }
 
 # Hold
-for {set pass 0} {$pass < $max_passes} {incr pass} {
-    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
-    if {[llength $paths] == 0} {
-        break
-    }
-    set driver_lists [lmap path $paths {path_drivers $path}]
-    set changed 0
-    set done {}
-    foreach drivers $driver_lists {
-        foreach inst $drivers {
-            if {[dict exists $done $inst]} {
-                break
-            }
-            set master [get_property [get_cells $inst] ref_name]
-            set slower [flavour_step $master -1]
-            if {$slower eq "" || [output_slack $inst max] < $setup_guard
-                    || [output_slew $inst] > 0.8 * $slew_limit} {
-                continue
-            }
-            replace_cell $inst $slower
-            dict set done $inst 1
-            lappend swap_log "hold $inst $master -> $slower"
-            incr swaps
-            incr changed
-            break
-        }
-    }
-    if {$changed == 0} {
-        break
-    }
-}
+swap_along_paths min $hold_margin -1 hold
 
 foreach line $swap_log {
     puts "swap: $line"

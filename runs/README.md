@@ -14,7 +14,11 @@ the kit's typical-only view with a 10% derate.
 | w6-place | W = 6, constants propagated | placement | +38.8 | 0 | +57.3 on the file reads (estimate) | n/a | n/a | 7,766 | 45.5% | outline.rst |
 | w6-clock | W = 6 | clock tree | 0 after repair | 0 | 2,112 hold buffers | n/a | n/a | n/a | about 48% | w6-clock.rst |
 | w6-route-probe | W = 6, first tree | detailed route, iteration 0 (stopped) | n/a | n/a | n/a | 0 (16.5% of resources used) | 8,242 at 80% of iteration 0 | n/a | n/a | w6-route-probe.rst |
-| w6-route | W = 6, settled tree (SRAMs on their own BUFx12) | detailed route, iteration 2 (in progress when the work landed) | +11.6 after global-route repair | 0 | 49 hold buffers at global route | 0 (16.4% of resources used) | 1,788 after iteration 1, 1,117 at 90% of iteration 2 | 13,892 with SRAMs | 47% | w6-route.rst |
+| w6-route | W = 6, settled tree (SRAMs on their own BUFx12) | detailed route, 7 passes in 2 h 45 min | -3.2 extracted (+11.6 after global-route repair) | -3.2 | -7.0 extracted, 44 endpoints | 0 (16.4% of resources used) | 0 | 13,892 with SRAMs | 47% | w6-route.rst |
+| w6-route-eco | W = 6, w6-route with the swap ECO | GDS and whole sign-off | +9.0 flow, +8.99 sign-off | 0 | +0.94 sign-off (flow: -7.0 on scan_in ports) | n/a | sign-off drc, lvs, routing pass | 8,119 cells (sign-off) | 47% | w6-route-eco.rst |
+| pdn-probe | grid variants on the w6-route-eco layout | static IR drop, flow estimate | n/a | n/a | n/a | n/a | n/a | n/a | n/a | pdn-probe.rst |
+| w6-grt-h20 | W = 6, hold margin 20 ps at global route | global route (stopped) | n/a | n/a | 3,473 hold buffers, 32 min of repair | n/a | n/a | n/a | n/a | w6-route-eco.rst |
+| w6-grt-slew | W = 6, first grid, scan port buffers, slew margin 25% | detailed route, pass 1 (stopped for the new grid) | +10.1 after global-route repair | 0 | +5.0, 49 hold buffers | 0 (16.4%) | 14,447 after pass 0 | n/a | n/a | none |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
