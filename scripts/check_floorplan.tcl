@@ -5,8 +5,8 @@
 #   CHECK_DEF=tests/cases/floorplan_bad.def openroad -no_init -exit scripts/check_floorplan.tcl
 # CHECK_CONFIG names the flow settings (default flow/config.mk). The script
 # exits 1 on any miss. tests/cases/floorplan_bad.def is a deliberately wrong
-# floorplan (square outline, unmirrored west column, swapped stream pins, no
-# keep-outs or chains) on which it must fail.
+# floorplan (square outline, unmirrored west column, swapped stream pins, a clock
+# wire on M8, no keep-outs or chains) on which it must fail.
 
 set failures 0
 
@@ -180,19 +180,44 @@ result signal_layers [expr {[dict get $settings MIN_ROUTING_LAYER] in {M1 M2} &&
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer M7] getRoutingLevel]
 set high {}
+# The database gives no layer for the shapes of a routed wire in Tcl, so routed
+# signal wires are read from a DEF of the block: a segment on M8 or M9, or a via
+# up to them, in the NETS section breaks the rule.
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set def_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] "check_floorplan_[pid].def"]
+    write_def $def_file
+    set in_nets 0
+    set net_name ""
+    set def [open $def_file]
+    while {[gets $def line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            set in_nets 0
+        } elseif {$in_nets} {
+            if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+                set net_name $name
+            }
+            if {[regexp {(ROUTED|NEW)\s+(M8|M9|Pad)\M} $line] || [regexp {\m(VIA78|VIA89|VIA9Pad)\M} $line]} {
+                if {[lsearch -exact $high $net_name] < 0} {
+                    lappend high $net_name
+                }
+            }
+        }
+    }
+    close $def
+    file delete $def_file
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-                lappend high [$net getName]
-                break
-            }
-        }
     }
     foreach bterm [$net getBTerms] {
         foreach pin [$bterm getBPins] {

@@ -23,6 +23,6 @@ END PINS
 NETS 3 ;
 - s_axis_tdata[0] ( PIN s_axis_tdata[0] ) ;
 - m_axis_tdata[0] ( PIN m_axis_tdata[0] ) ;
-- clk ( PIN clk ) ;
+- clk ( PIN clk ) + ROUTED M8 ( 50016 1000 ) ( 50016 5000 ) ;
 END NETS
 END DESIGN
