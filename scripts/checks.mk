@@ -9,14 +9,15 @@ CHECK_QUIET = grep -v '^\[\(INFO\|WARNING\)'
 
 .PHONY: onecycle-paths slvt-share scan-shift clock-report
 
-# One-cycle paths at SS (setup) and FF (hold), one session a corner
+# One-cycle paths, setup and hold at SS, TT and FF, one session a corner.
+# SPEF names the parasitics (one set of rules serves every corner).
 onecycle-paths:
 	@mkdir -p $(CHECK_DIR)
 	@set -o pipefail; status=0; \
-	CHECK_DB=$(or $(DB),build/psc/place.odb) CHECK_CORNER=SS CHECK_SPEF=$(SPEF_SS) \
-	  $(CHECK_OPENROAD) scripts/onecycle_paths.tcl 2>&1 | tee $(CHECK_DIR)/onecycle_ss.log | $(CHECK_QUIET) || status=1; \
-	CHECK_DB=$(or $(DB),build/psc/place.odb) CHECK_CORNER=FF CHECK_SPEF=$(SPEF_FF) \
-	  $(CHECK_OPENROAD) scripts/onecycle_paths.tcl 2>&1 | tee $(CHECK_DIR)/onecycle_ff.log | $(CHECK_QUIET) || status=1; \
+	for corner in SS TT FF; do \
+	  CHECK_DB=$(or $(DB),build/psc/place.odb) CHECK_CORNER=$$corner CHECK_SPEF=$(SPEF) \
+	    $(CHECK_OPENROAD) scripts/onecycle_paths.tcl 2>&1 | tee $(CHECK_DIR)/onecycle_$$corner.log | $(CHECK_QUIET) || status=1; \
+	done; \
 	exit $$status
 
 # SLVT share of the standard cells
@@ -40,8 +41,8 @@ scan-shift:
 clock-report:
 	@mkdir -p $(CHECK_DIR)
 	@set -o pipefail; status=0; \
-	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=SS CHECK_SPEF=$(SPEF_SS) \
+	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=SS CHECK_SPEF=$(SPEF) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_ss.log | $(CHECK_QUIET) || status=1; \
-	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=FF CHECK_SPEF=$(SPEF_FF) \
+	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=FF CHECK_SPEF=$(SPEF) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_ff.log | $(CHECK_QUIET) || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 #
 # Usage, from the repository root, one corner a session:
 #   CHECK_DB=build/psc/place.odb CHECK_CORNER=SS openroad -no_init -threads 4 -exit scripts/onecycle_paths.tcl
-# CHECK_CORNER is SS (setup) or FF (hold). CHECK_SPEF names the corner's
+# CHECK_CORNER is SS, TT or FF; setup and hold are both reported at each. CHECK_SPEF names the corner's
 # parasitics, else they are estimated from placement with clock wires on M5, as
 # the flow does. CHECK_SDC lists the constraints that are timed (default
 # constraints/func.sdc), and every file in constraints/ is also scanned as text.
@@ -22,10 +22,8 @@ proc fail {message} {
 
 # Corner
 set corner $::env(CHECK_CORNER)
-switch -- $corner {
-    SS { set delay_type max; set check setup }
-    FF { set delay_type min; set check hold }
-    default { error "CHECK_CORNER must be SS or FF, not $corner" }
+if {$corner ni {SS TT FF}} {
+    error "CHECK_CORNER must be SS, TT or FF, not $corner"
 }
 set sdc_files {constraints/func.sdc}
 if {[info exists ::env(CHECK_SDC)]} {
@@ -297,7 +295,6 @@ foreach entry $recorded {
 # check. A false path or a disabled arc shows as a missing endpoint, a max or
 # min delay as a path delay, and a multicycle path as a moved capture edge.
 set period [get_property [lindex [all_clocks] 0] period]
-set expected_edge [expr {$check eq "setup" ? $period : 0.0}]
 
 proc path_edge {path_end} {
     sta::redirect_string_begin
@@ -316,49 +313,52 @@ proc path_edge {path_end} {
 dict set classes sram_to_window query [list -through $read_pins -to $entries]
 dict set classes window_read query [list -from $pointers -to $operands]
 
-puts "Database $::env(CHECK_DB), corner $corner ($check), parasitics $parasitics, clock [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+puts "Database $::env(CHECK_DB), corner $corner, parasitics $parasitics, clock [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 puts "Timed: $sdc_files"
 puts [format "%-16s %-6s %-6s %9s %9s  %s" class corner check endpoints "slack ps" "worst endpoint"]
-dict for {class sets} $classes {
-    set paths [find_timing_paths {*}[dict get $sets query] -path_delay $delay_type \
-        -group_path_count 1000000 -endpoint_path_count 1]
-    set worst ""
-    set moved 0
-    set delays 0
-    foreach path_end $paths {
-        set edge [path_edge $path_end]
-        if {[$path_end is_path_delay]} {
-            incr delays
-        } elseif {![string is double -strict $edge] || abs($edge - $expected_edge) > 0.01} {
-            incr moved
+foreach {check delay_type} {setup max hold min} {
+    set expected_edge [expr {$check eq "setup" ? $period : 0.0}]
+    dict for {class sets} $classes {
+        set paths [find_timing_paths {*}[dict get $sets query] -path_delay $delay_type \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        set worst ""
+        set moved 0
+        set delays 0
+        foreach path_end $paths {
+            set edge [path_edge $path_end]
+            if {[$path_end is_path_delay]} {
+                incr delays
+            } elseif {![string is double -strict $edge] || abs($edge - $expected_edge) > 0.01} {
+                incr moved
+            }
+            if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+                set worst $path_end
+            }
         }
-        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
-            set worst $path_end
+        set expected [dict size [dict get $sets end]]
+        if {$worst eq ""} {
+            puts [format "%-16s %-6s %-6s %9d %9s  %s" $class $corner $check 0 - -]
+            fail "$class: no constrained path at $corner"
+            continue
         }
-    }
-    set expected [dict size [dict get $sets end]]
-    if {$worst eq ""} {
-        puts [format "%-16s %-6s %-6s %9d %9s  %s" $class $corner $check 0 - -]
-        fail "$class: no constrained path at $corner"
-        continue
-    }
-    set slack [get_property $worst slack]
-    puts [format "%-16s %-6s %-6s %9d %9.1f  %s" $class $corner $check [llength $paths] $slack \
-        [get_full_name [get_property $worst endpoint]]]
-    if {$slack < 0} {
-        fail "$class: negative $check slack at $corner"
-    }
-    if {[llength $paths] != $expected} {
-        fail "$class: [expr {$expected - [llength $paths]}] of $expected endpoints have no constrained path"
-    }
-    if {$delays > 0} {
-        fail "$class: $delays endpoints are timed against a max or min delay"
-    }
-    if {$moved > 0} {
-        fail "$class: $moved endpoints are captured on another edge than a single-cycle $check"
-    }
-    if {[dict exists $exceptions_by_class $class]} {
-        fail "$class: exceptions [join [dict get $exceptions_by_class $class] {, }]"
+        set slack [get_property $worst slack]
+        puts [format "%-16s %-6s %-6s %9d %9.1f  %s" $class $corner $check [llength $paths] $slack \
+            [get_full_name [get_property $worst endpoint]]]
+        if {$slack < 0} {
+            fail "$class: negative $check slack at $corner"
+        }
+        if {[llength $paths] != $expected} {
+            fail "$class: [expr {$expected - [llength $paths]}] of $expected endpoints have no constrained path"
+        }
+        if {$delays > 0} {
+            fail "$class: $delays endpoints are timed against a max or min delay"
+        }
+        if {$moved > 0} {
+            fail "$class: $moved endpoints are captured on another edge than a single-cycle $check"
+        }
+        if {[dict exists $exceptions_by_class $class]} {
+            fail "$class: exceptions [join [dict get $exceptions_by_class $class] {, }]"
+        }
     }
 }
 

@@ -27,10 +27,10 @@ mkdir -p "$logs"
 
 # name and make command line of each check
 checks=(
-  "onecycle-paths|onecycle-paths DB=$db SPEF_SS=$spef SPEF_FF=$spef"
+  "onecycle-paths|onecycle-paths DB=$db SPEF=$spef"
   "slvt-share|slvt-share DB=$db"
   "scan-shift|scan-shift NETLIST=$netlist"
-  "clock-report|clock-report DB=$db SPEF_SS=$spef SPEF_FF=$spef"
+  "clock-report|clock-report DB=$db SPEF=$spef"
   "check-floorplan|check-floorplan PLACED_ODB=$db -o $db"
   "four-state|four-state"
   "pixel-rate|pixel-rate"
