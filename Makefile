@@ -30,12 +30,15 @@ signoff-quick:
 	$(SIGNOFF) run signoff/psc.toml --only lock,design,bench
 
 # Full rebuild to GDS, the sign-off command on the whole design, and the
-# project's own checks on the final database. Both run, whatever the first gives.
+# project's own checks on the final database, side by side; both run to the end
+# whatever the other gives.
 # RECORD=1 writes the run's figures to runs/signoff.csv, for a release.
 signoff: finish
-	@status=0; \
-	scripts/own_checks.sh || status=1; \
+	@mkdir -p build/checks; status=0; \
+	scripts/own_checks.sh > build/checks/own_checks.txt 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/psc.toml $(if $(RECORD),--record) || status=1; \
+	wait $$own || status=1; \
+	cat build/checks/own_checks.txt; \
 	exit $$status
 
 own-checks:

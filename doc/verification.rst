@@ -237,3 +237,36 @@ at any edge from the second edge of reset on, or when no beat moves. Given a
 netlist instead, it adds the kit's cell models. We checked that it fails on a bad
 input: a copy of the input write unit with its resets removed leaves
 ``s_axis_tready`` unknown from the tenth edge on.
+
+Checks on the layout
+--------------------
+
+``make signoff`` rebuilds the layout to GDS, runs ``signoff run signoff/psc.toml``
+on the whole design, and runs the project's own checks on the final database with
+``scripts/own_checks.sh``, which prints a line a check and holds each failure
+against ``signoff/pending`` (rows without a colon). Each own check was seen to fail
+on the bad input named in its script's header.
+
+==================  ================================  =============================================
+Check               Script                            What fails it
+==================  ================================  =============================================
+onecycle-paths      ``scripts/onecycle_paths.tcl``    negative setup or hold slack at SS, TT or FF
+                                                      on the SRAM-to-window-file or the window-read
+                                                      paths, an endpoint of either class without a
+                                                      single-cycle check, or an exception on either
+slvt-share          ``scripts/slvt_share.tcl``        SLVT cells above 28% of the standard cells
+scan-shift          ``scripts/scan_shift.sh``         a scan flop off the chains, chain lengths that
+                                                      differ by more than one, a mismatch when a
+                                                      random pattern is shifted through all eight
+                                                      chains of the routed netlist in Icarus, or an
+                                                      SRAM enabled during shift
+clock-report        ``scripts/clock_report.tcl``      no built tree, or SRAM clock pins whose mean
+                                                      insertion delay is more than 25 ps from the
+                                                      flops', at SS or FF
+check-floorplan     ``scripts/check_floorplan.tcl``   utilisation, outline, keep-outs, pin sides,
+                                                      SRAM orientation, signal wires above M7,
+                                                      supply pins off M9, or unbalanced chains
+four-state          ``scripts/four_state.sh``         a control output unknown after reset (R7, R8)
+pixel-rate          ``scripts/pixel_rate.sh``         the workload under 1.9 pixels a cycle at
+                                                      W = 6 or W = 12 (R1, R6)
+==================  ================================  =============================================
