@@ -61,8 +61,8 @@ block.
 Power
 -----
 
-The block counts 3 mW for each SRAM on top of its own logic in the IR-drop analysis,
-and holds the static drop to 3% of the supply on each rail. At the chip level the
+The IR-drop analysis takes each SRAM's power from its Liberty view, 3.0 mW each at
+the sixteen-frame workload, on top of the logic's, and holds the static drop to 3% of the supply on each rail. At the chip level the
 drops of the chip grid and of the block add up, so the chip grid must keep its own
 share of the total.
 

@@ -687,8 +687,9 @@ Signals route on M2 to M7. The supply is a grid of rails on M1 and M2 with strap
 M5 (0.12 um at a 5.4 um pitch), M6 and M7 (0.288 and 0.544 um at 10.8 um) and M8 and
 M9 (1.6 um at 21.6 um), fed over VDD and VSS block pins on the M9 straps. Over the
 SRAMs, whose supply pins are M4 bars, M5 straps at a 2.16 um pitch join the bars to
-M6. The IR-drop analysis counts 3 mW for each SRAM and must stay within 3% of the
-supply on each rail. The first grid, with M5 at 10.8 um and M6 and M7 at 21.6 um,
+M6. The IR-drop analysis takes each SRAM's power from its Liberty view at the
+sixteen-frame workload, 3.0 mW each (sign-off's power check on run w6-route-eco), and
+must stay within 3% of the supply on each rail. The first grid, with M5 at 10.8 um and M6 and M7 at 21.6 um,
 dropped 7.49% at the SRAM of bank 5 (run w6-route-eco); halving both pitches cut the
 flow's estimate of the drop by a factor of 4.2 (run pdn-probe).
 

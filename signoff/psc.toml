@@ -67,5 +67,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after floorplan and global placement"
 
+# Power at the typical corner, with the activity of the sustained sixteen-frame
+# run (the bench's workload run that gives bench_pixels_per_cycle).
 [power]
 mode = "func"
+workload = "+test=workload +figure=pixels_per_cycle"

@@ -51,7 +51,8 @@ Documents
 | doc/plan.rst | the specification: function, architecture, refill schedule, throughput, floorplan and clocking |
 | doc/interface.rst | ports, stream formats, configuration registers, output order, reset and contention |
 | doc/design_review.rst | the review findings and the test or run that covers each |
-| doc/verification.rst | reference model, test cases and bench runs |
+| doc/verification.rst | reference model, test cases, bench runs and the checks on the layout |
+| doc/integration.rst | what a chip team needs to place, power, clock and time the macro, and the hand-off views |
 | runs/README.md | the table of runs, with a record of each run that decided something |
 
 Running
@@ -71,7 +72,11 @@ on the placed database and the floorplan check. Other targets:
 | make pixel-rate | the sixteen-frame workload at W = 6 and W = 12 |
 | make four-state | a four-state Icarus run from an all-X start |
 | make cases | regenerates tests/cases from the reference model |
-| make synth, floorplan, place | the flow stages, each saved under build/psc |
+| make synth, floorplan, place, cts, grt, route, eco, finish | the flow stages, each saved under build/psc and run again only when the content of its inputs changes |
+| make signoff | the flow to GDS, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`); `RECORD=1` also writes runs/signoff.csv |
+| make own-checks | the own checks alone, on build/psc/final.odb |
+| make views | the hand-off views under build/views: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
+| make images | the final layout picture and the global-route congestion map |
 
 Tools
 -----
