@@ -231,4 +231,34 @@ foreach {kind margin} [list max $setup_margin min $hold_margin] {
     }
 }
 report_slack after
+
+# Port net names
+# The net that meets a port must carry the port's name, or the written netlist
+# joins the port to the wrong net. The scan port buffers of flow/route_prep.tcl
+# put the port on a new net and left the port's name on the inner one, so the
+# two names are swapped here. Only names change, no wire or pin.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getName] eq $name} {
+        continue
+    }
+    set old [$net getName]
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+        $other rename "psc_rename_$renamed"
+    }
+    $net rename $name
+    if {$other ne "NULL"} {
+        $other rename $old
+    }
+    incr renamed
+}
+utl::info FLW 938 "$renamed port nets renamed to their ports."
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getName] ne [$bterm getName]} {
+        utl::error FLW 939 "Port [$bterm getName] still meets net [[$bterm getNet] getName]."
+    }
+}
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
