@@ -35,6 +35,7 @@ Command for the last row, from the repository root::
 
 The script was seen to fail (exit 1, no figure) with a pitch that is not a number.
 
-Not known yet: sign-off's figure on a layout built with the new grid, and whether
-the new straps change routing time or DRC. The grid is built at the floorplan, so
-it needs a run from the floorplan through routing.
+Run first-pass built the layout with the new grid (M5 at 5.4 um, M6 and M7 at
+10.8 um): sign-off read 1.46% (10.2 mV) of worst drop there, close to the 1.8% that
+the ratio above foretold, and the routing stayed clean (0 violations after ten
+passes) with DRC passing.

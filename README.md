@@ -9,39 +9,65 @@ resolution (four frames) or at twice the linear resolution (sixteen frames) on a
 back to an interpolation of the reference frame alone. The block is one flat ASAP7 hard
 macro with eight fakeram_256x64 SRAMs, clocked at 941 ps at the slow corner.
 
-![placed layout](runs/layout.png)
+![final layout](runs/layout.png)
 
 Status
 ------
 
-Nothing is signed off yet. The RTL, the testbench, the constraints and the flow
-through placement are complete and pass CI. The clock tree is built and globally
-routed with no overflow. Detailed routing, the GDS and the full sign-off run
-(`make signoff`) are the open work, and the RTL is not frozen yet. The figures below come
-from commit 1c4e901 (CI run in a fresh clone, and the project's checks on its placed
-database) unless the run column names another run; the runs table is in
-runs/README.md.
+The block is signed off at its targets on one full rebuild. `make signoff RECORD=1`
+in a clean clone, at commit 9e80447, rebuilt the design to GDS and ended with
+`SIGNOFF PASS psc: 27 passed`, with all seven own checks passing beside it (run
+first-pass, runs/first-pass.rst). Nothing stands in signoff/pending. The RTL and the
+outline are frozen (below). The figures below come from that run unless the run
+column names another; commits after 9e80447 change documents only.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 runs pass | signoff bench, CI | met |
+| Bench on the RTL | every run passes | 12 of 12 runs pass | signoff bench, first-pass and CI | met |
+| Gate-level runs | every run passes on both netlists | 24 of 24 (synthesised and final netlist) | signoff gatesim, first-pass | met |
+| Equivalence | RTL, synthesised and final netlists agree | pass (scan_en held at 0) | signoff equiv and rtl, first-pass | met |
 | Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | signoff bench, workload run | met |
-| Rate at W = 6 and W = 12 | at least 1.9 | 1.985 and 1.985 | make pixel-rate | met |
+| Rate at W = 6 and W = 12 | at least 1.9 | 1.985 and 1.985 | make pixel-rate, first-pass | met |
 | Four-frame rate | stated by the design | 0.80 pixels a cycle at W = 6 | signoff bench | stated in doc/plan.rst |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | signoff mutants, CI | met, one survivor listed |
-| Setup, function mode, SS | slack at least 0 | +38.8 ps placed, +11.6 ps after global-route repair | w6-place, w6-route | open until routed and extracted |
-| Hold, both modes, FF | slack at least 0 | 2,112 hold buffers after the tree | w6-clock | open |
-| Shift mode timing | slack at least 0 | not run after placement | none | open |
-| SRAM to window file, one cycle | no exception, slack at least 0 | +290.4 ps SS setup, +253.4 ps FF hold, placed | scripts/onecycle_paths.tcl | open until routed |
-| Window read to lane, one cycle | no exception, slack at least 0 | +353.4 ps SS setup, +57.3 ps FF hold, placed | scripts/onecycle_paths.tcl | open until routed |
-| Input stream budget | 612 ps outside | +199.7 ps on s_axis inputs, +88.7 ps on s_axis_tready, placed | flow/report_paths.tcl | open until routed |
-| Output stream budget | 400 ps outside | +351.3 ps on m_axis outputs, +122.6 ps on m_axis_tready, placed | flow/report_paths.tcl | open until routed |
-| SLVT share | at most 28% of cells | 0.00% placed | scripts/slvt_share.tcl | open until routed |
-| Utilisation at sizing, outline | 46%, 1.6 tall to 1 wide | 46.1% at sizing, 45.5% placed, 139.05 x 222.48 um | outline.rst, check-floorplan | met, outline frozen |
-| Scan | full scan, eight chains | 7,916 scan flops in chains of 989 and 990, all shift | scripts/scan_shift.sh on the placed netlist | met at placement |
-| Static IR drop | at most 3% a rail | not run | none | open |
-| Routing, DRC, LVS | clean | global route with no overflow, detailed route unfinished (1,117 violations at 90% of iteration 2) | w6-route | open |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, first-pass and CI | met |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | signoff mutants, first-pass and CI | met, one survivor listed |
+| Setup, both modes, SS/TT/FF | slack at least 0 at 941 ps | +6.9 ps (function mode, SS) | signoff slack, first-pass | met, thin |
+| Hold, both modes, SS/TT/FF | slack at least 0 | +3.8 ps (FF, scan_in[7]) | signoff slack, first-pass | met, thin |
+| SRAM to window file, one cycle | no exception, slack at least 0 | +217.3 ps SS setup, +181.7 ps FF hold | onecycle-paths, first-pass | met |
+| Window read to lane, one cycle | no exception, slack at least 0 | +179.0 ps SS setup, +46.6 ps FF hold | onecycle-paths, first-pass | met |
+| Port budgets | 612 ps in, 400 ps out, from the mean clock arrival | timed in both modes, port registers within 36 ps of the mean | signoff slack and clocks, first-pass | met |
+| Slew, capacitance | Liberty limits | 0 pins over | signoff electrical, first-pass | met |
+| SLVT share | at most 28% of cells | 0.36% | slvt-share, first-pass | met |
+| Utilisation, outline | 46% at sizing, 1.6 tall to 1 wide | 46.1% at sizing, 47.3% routed, 139.05 x 222.48 um | check-floorplan, first-pass | met, outline frozen |
+| Scan | full scan, eight chains | 7,916 flops in chains of 989 and 990; shift of a random pattern on the routed netlist passes | scan-shift, first-pass | met |
+| Clock tree | SRAMs and flops at one insertion delay | SRAMs 21.5 ps ahead of the flops at SS, 18.1 ps at FF; 92 ps of skew | clock-report and signoff clocks, first-pass | met |
+| Static IR drop | at most 3% a rail | 1.46% (10.2 mV) | signoff ir, first-pass | met |
+| Power | reported | 70.5 mW at TT on the sixteen-frame run | signoff power, first-pass | reported |
+| Routing, DRC, LVS | clean | 0 router violations, DRC clean in the 65 windows drawn, LVS pass | signoff routing, drc, lvs, first-pass | met |
+
+Weaknesses, each listed and none hidden:
+
+- Setup (+6.9 ps) and hold (+3.8 ps) are met with little margin. The ECO's own
+  timing still reads -2.3 ps of hold on the scan_in[7] path, where sign-off reads
+  +3.8 ps.
+- The SRAM has a typical-only timing view; sign-off times it with a 10% derate, so
+  every path through it is an estimate.
+- One mutant survives (bank 3 chip enable stuck at 1), which changes only idle SRAM
+  reads; no function-mode input can show it.
+- DRC was judged on the 65 of 322 windows that the command drew for this run.
+- The port nets of the scan buffers get their names in the ECO stage, after the
+  stage that adds the buffers; a netlist written between the two is wrong.
+- A full rebuild takes about 3 h 20 min, most of it detailed routing, so CI stops at
+  placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at the content of rtl/ of commit caa75f9 (W = 6), and the outline
+with it: die (0, 0) to (139.05, 222.48) um, core (2.16, 2.16) to (136.89, 220.32)
+um, which 46% utilisation gives at 1.6 tall to 1 wide (doc/plan.rst, Floorplan and
+Freeze). A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 Documents
 ---------

@@ -19,6 +19,10 @@ the kit's typical-only view with a 10% derate.
 | pdn-probe | grid variants on the w6-route-eco layout | static IR drop, flow estimate | n/a | n/a | n/a | n/a | n/a | n/a | n/a | pdn-probe.rst |
 | w6-grt-h20 | W = 6, hold margin 20 ps at global route | global route (stopped) | n/a | n/a | 3,473 hold buffers, 32 min of repair | n/a | n/a | n/a | n/a | w6-route-eco.rst |
 | w6-grt-slew | W = 6, first grid, scan port buffers, slew margin 25% | detailed route, pass 1 (stopped for the new grid) | +10.1 after global-route repair | 0 | +5.0, 49 hold buffers | 0 (16.4%) | 14,447 after pass 0 | n/a | n/a | none |
+| first-pass | W = 6, frozen RTL, new grid, clean clone, commit 9e80447 | GDS and whole sign-off: SIGNOFF PASS, own checks pass | +6.9 sign-off (flow: -5.3 routed, +6.9 after ECO) | 0 | +3.8 sign-off | 0 (16.8%) | 0 router violations, sign-off drc pass | 8,131 cells (sign-off) | 47.3% | first-pass.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
+The first-pass folder holds that run's sign-off verdict, ECO log, one-cycle and
+clock reports, worst paths and pictures; runs/signoff.csv holds its recorded
+sign-off figures, against which later sign-off runs are compared.
