@@ -14,9 +14,12 @@ macro with eight fakeram_256x64 SRAMs, clocked at 941 ps at the slow corner.
 Status
 ------
 
-The block is signed off at its targets on one full rebuild. `make signoff RECORD=1`
-in a clean clone, at commit 9e80447, rebuilt the design to GDS and ended with
-`SIGNOFF PASS psc: 27 passed`, with all seven own checks passing beside it (run
+The block is signed off at its targets on one full rebuild. A clean clone with an
+empty build folder was built stage by stage as the commits landed (through global
+routing at f78286d with the grid of e1e7d8e, detailed routing at e1e7d8e), then
+brought to commit 9e80447, where `make signoff RECORD=1` found the earlier stages
+unchanged by content, ran the ECO, the GDS and the sign-off command, and ended with
+`SIGNOFF PASS psc: 27 passed`, all seven own checks passing beside it (run
 first-pass, runs/first-pass.rst). Nothing stands in signoff/pending. The RTL and the
 outline are frozen (below). The figures below come from that run unless the run
 column names another; commits after 9e80447 change documents only.
