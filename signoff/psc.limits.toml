@@ -46,3 +46,15 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.9
+
+# Frozen outline: 1.6 tall to 1 wide, sized from 46% utilization of the
+# first synthesis (139.05 um by 222.48 um).
+[[goal]]
+figure = "die_area_um2"
+max = 30936
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.59
+max = 1.61
