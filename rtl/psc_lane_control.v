@@ -57,15 +57,24 @@ module psc_lane_control (
 
   // Step operands
   reg        row_end_0;
-  reg        row_parity_0;
   reg        strip_first_0;
   reg        strip_last_0;
   reg [33:0] config_0;
 
+  // Centre colour: lane 0 sits on an even site and lane 1 on the odd site.
+  // The colour is decoded ahead of the operand registers, and each lane has
+  // registers of its own, so that the colour select of a lane's composite,
+  // agreement and fallback starts at a flop beside that lane. The composite
+  // paths were the setup limit with the colour decoded after a shared
+  // register.
+  (* keep *) reg [1:0] lane0_colour_0;
+  (* keep *) reg [1:0] lane1_colour_0;
+
   always @(posedge operand_clk) begin
     reference <= step_reference;
     row_end_0 <= (step_x == 7'd126);
-    row_parity_0 <= step_row_parity;
+    lane0_colour_0 <= {step_row_parity ^ step_strip_config[2], step_strip_config[1]};
+    lane1_colour_0 <= {step_row_parity ^ step_strip_config[2], ~step_strip_config[1]};
     strip_first_0 <= step_strip_first;
     strip_last_0 <= step_strip_last;
     config_0 <= step_strip_config;
@@ -91,11 +100,8 @@ module psc_lane_control (
     end
   end
 
-  // Centre colour: lane 0 sits on an even site and lane 1 on the odd site
-  wire row_colour = row_parity_0 ^ config_0[2];
-
-  assign lane0_colour = {row_colour, config_0[1]};
-  assign lane1_colour = {row_colour, ~config_0[1]};
+  assign lane0_colour = lane0_colour_0;
+  assign lane1_colour = lane1_colour_0;
   assign group = group_0;
 
   // Stage fields
