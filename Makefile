@@ -18,13 +18,19 @@ help:
 	@echo "make signoff     full rebuild to GDS, sign-off and the own checks"
 	@echo "make views       hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC"
 
-# Landing checks
+# Landing checks. The sign-off command's RTL groups run beside the flow to
+# placement and its gates, in a folder of their own; both run to the end
+# whatever the other gives, and the RTL groups' log follows.
 ci: model-test cases-check
-	$(SIGNOFF) run signoff/psc.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) place
-	$(MAKE) check-place
-	$(SIGNOFF) run signoff/psc.toml --early $(PLACED_ODB)
-	$(MAKE) check-floorplan
+	@mkdir -p build/ci; status=0; \
+	$(SIGNOFF) run signoff/psc.toml -j 6 --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-rtl > build/ci/rtl.log 2>&1 & rtl=$$!; \
+	{ $(MAKE) place && $(MAKE) check-place && \
+	  $(SIGNOFF) run signoff/psc.toml --early $(PLACED_ODB) && \
+	  $(MAKE) check-floorplan; } || status=1; \
+	wait $$rtl || status=1; \
+	echo "== sign-off RTL groups"; cat build/ci/rtl.log; \
+	exit $$status
 
 signoff-quick:
 	$(SIGNOFF) run signoff/psc.toml --only lock,design,bench
@@ -36,7 +42,7 @@ signoff-quick:
 signoff: finish
 	@mkdir -p build/checks; status=0; \
 	scripts/own_checks.sh > build/checks/own_checks.txt 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/psc.toml $(if $(RECORD),--record) || status=1; \
+	$(SIGNOFF) run signoff/psc.toml -j 10 $(if $(RECORD),--record) || status=1; \
 	wait $$own || status=1; \
 	cat build/checks/own_checks.txt; \
 	exit $$status

@@ -630,6 +630,43 @@ A short script (``scripts/onecycle_paths.tcl``) reports the worst slack of both
 classes from the routed database at each corner, and fails on an exception that
 touches either.
 
+Guard band
+~~~~~~~~~~
+
+The block is signed off alone, with ideal drivers and loads at its ports, and the
+chip times it again flat, with the chip's wires and tree around it. The slack that
+the block keeps at its own sign-off must cover what changes between the two, and
+the spread between the flow's own final timing and sign-off's:
+
+================================================  =======  =======
+Source of the difference                          Hold     Setup
+================================================  =======  =======
+flat chip timing against the block alone: hold    6 ps     --
+inside a block read 4 to 6 ps worse at a flat
+top on this kit (the sign-off command's notes on
+closing)
+spread between the flow's final timing and        2 ps     2 ps
+sign-off's on one database, once the flow reads
+the constraints against the routed tree (0.5 ps
+at FF hold on the first-pass database between a
+two-corner and a one-corner session; 6.1 ps with
+the constraints that the flow wrote after the
+tree, run closure-probe)
+the chip's clock at the block's clock pin and     --       8 ps
+the chip's wires at the ports, not measured
+here: the rest of the 10 ps of setup that chip
+integration asks the block to keep
+guard band                                        8 ps     10 ps
+================================================  =======  =======
+
+The guard band holds in both modes and at every corner, ports included. It stands
+as goals on ``hold_slack_ns`` (at least 8 ps) and ``setup_slack_ns`` (at least
+10 ps) in the sign-off configuration, so that a run below it fails. The flow
+repairs to more than this before routing (``HOLD_SLACK_MARGIN`` of 12 ps at the
+clock tree and at global route; ``SETUP_SLACK_MARGIN`` of 20 ps at the clock tree
+and 30 ps at global route), since in the first pass routing took about 18 ps of
+setup off the global-route estimate at SS.
+
 Floorplan
 ---------
 

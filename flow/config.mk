@@ -74,8 +74,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export PSC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 5
+# Repair margins above the block's guard band of 8 ps of hold and 10 ps of
+# setup (plan, Timing budgets, Guard band).
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -85,9 +87,11 @@ export PSC_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # Repair after global routing aims below the slew limit and above the setup
 # target, since the routed, extracted wires are heavier than the global-route
 # estimate: the first route ended 96 pins over 320 ps of slew at SS (up to
-# 370 ps) and 8 ps short of its setup figure (run w6-route).
+# 370 ps) and 8 ps short of its setup figure (run w6-route), and the first
+# pass lost 18 ps of setup from global route to the extracted wires (run
+# first-pass).
 ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 endif

@@ -14,15 +14,27 @@
 # and their output slew stays under 80% of the limit. A miss that no swap mends
 # is reported with its figure and left standing.
 
+# The design is loaded as the flow's load_design does, but the constraints are
+# read from the project's SDC against the routed tree rather than from the
+# SDC that the flow wrote after the clock tree. The port budgets count from the
+# register nearest the mean clock arrival, and the written SDC names the
+# register that was nearest when the tree was built: on the first routed
+# database that put the flow's fast-corner hold at a scan_in port 6.1 ps below
+# sign-off's, which picks the register on the final wires (run first-pass).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Parasitics extracted from the routed wires, read for each corner.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
+set ::clock_tree_built 1
+source $::env(PSC_SDC)
+set_propagated_clock [all_clocks]
 
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -233,32 +245,13 @@ foreach {kind margin} [list max $setup_margin min $hold_margin] {
 report_slack after
 
 # Port net names
-# The net that meets a port must carry the port's name, or the written netlist
-# joins the port to the wrong net. The scan port buffers of flow/route_prep.tcl
-# put the port on a new net and left the port's name on the inner one, so the
-# two names are swapped here. Only names change, no wire or pin.
-set renamed 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getName] eq $name} {
-        continue
-    }
-    set old [$net getName]
-    set other [$block findNet $name]
-    if {$other ne "NULL"} {
-        $other rename "psc_rename_$renamed"
-    }
-    $net rename $name
-    if {$other ne "NULL"} {
-        $other rename $old
-    }
-    incr renamed
-}
-utl::info FLW 938 "$renamed port nets renamed to their ports."
+# flow/route_prep.tcl gives each port's net the port's name where it adds the
+# scan port buffers; the written netlist relies on it, so a port on any other
+# net stops the flow here.
 foreach bterm [$block getBTerms] {
     if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getName] ne [$bterm getName]} {
         utl::error FLW 939 "Port [$bterm getName] still meets net [[$bterm getNet] getName]."
     }
 }
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -1,13 +1,26 @@
 # Block flow targets for psc, run from the repository root
 
-FLOW_CORES ?= 8
+# Threads of each stage, pinned: the placer, the router and the repairs give
+# the same result again only at the same count. Detailed routing takes 12 (about
+# 25 GB at the peak); the others take 8. Not to be set on the command line.
+override THREADS_SYNTH := 8
+override THREADS_FLOORPLAN := 8
+override THREADS_PLACE := 8
+override THREADS_CTS := 8
+override THREADS_GRT := 8
+override THREADS_ROUTE := 12
+override THREADS_ECO := 8
+override THREADS_FINISH := 8
+override THREADS_VIEWS := 8
+override FLOW_CORES := 8
 BLOCK_DIR = build/psc
 VIEW_DIR = build/views
 ORFS_HOME = build/flow
 ORFS_RESULTS = $(ORFS_HOME)/results/asap7/psc/base
 ORFS_LOGS = $(ORFS_HOME)/logs/asap7/psc/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_HOME)) NUM_CORES=$(FLOW_CORES)
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_HOME)) NUM_CORES=$(1)
+ORFS = $(call ORFS_AT,$(FLOW_CORES))
 
 RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.v))
 
@@ -75,8 +88,8 @@ $(BLOCK_DIR)/final.key: $(BLOCK_DIR)/eco.key stage_inputs
 
 # Synthesis
 $(BLOCK_DIR)/synth.odb: $(BLOCK_DIR)/synth.key
-	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(call ORFS_AT,$(THREADS_SYNTH)) clean_synth
+	$(call ORFS_AT,$(THREADS_SYNTH)) synth
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	cp $(ORFS_RESULTS)/1_synth.sdc $(BLOCK_DIR)/synth.sdc
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BLOCK_DIR)/synth.v
@@ -84,52 +97,52 @@ $(BLOCK_DIR)/synth.odb: $(BLOCK_DIR)/synth.key
 # Floorplan, SRAMs, pins, taps, grid and scan flops
 $(BLOCK_DIR)/floorplan.odb: $(BLOCK_DIR)/floorplan.key $(BLOCK_DIR)/synth.odb
 	$(call restore,synth,1_synth)
-	$(ORFS) do-floorplan
+	$(call ORFS_AT,$(THREADS_FLOORPLAN)) do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(BLOCK_DIR)/floorplan.sdc
 
 # Global placement, scan chains, repair and detailed placement
 $(BLOCK_DIR)/place.odb: $(BLOCK_DIR)/place.key $(BLOCK_DIR)/floorplan.odb
 	$(call restore,floorplan,2_floorplan)
-	$(ORFS) do-place
+	$(call ORFS_AT,$(THREADS_PLACE)) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $@
 	cp $(ORFS_RESULTS)/3_place.sdc $(BLOCK_DIR)/place.sdc
 
 # Clock tree, then setup and hold repair against it
 $(BLOCK_DIR)/cts.odb: $(BLOCK_DIR)/cts.key $(BLOCK_DIR)/place.odb
 	$(call restore,place,3_place)
-	$(ORFS) do-cts
+	$(call ORFS_AT,$(THREADS_CTS)) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_RESULTS)/4_cts.sdc $(BLOCK_DIR)/cts.sdc
 
 # Scan port buffers, global route with repair
 $(BLOCK_DIR)/grt.odb: $(BLOCK_DIR)/grt.key $(BLOCK_DIR)/cts.odb
 	$(call restore,cts,4_cts)
-	$(ORFS) do-5_1_grt
+	$(call ORFS_AT,$(THREADS_GRT)) do-5_1_grt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(BLOCK_DIR)/grt.sdc
 
 # Detailed route and filler cells
 $(BLOCK_DIR)/route.odb: $(BLOCK_DIR)/route.key $(BLOCK_DIR)/grt.odb
 	$(call restore,grt,5_1_grt)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call ORFS_AT,$(THREADS_ROUTE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 	cp $(ORFS_RESULTS)/5_route.sdc $(BLOCK_DIR)/route.sdc
 
 # Timing ECO on the routed database, from its extracted parasitics
 $(BLOCK_DIR)/eco.odb: $(BLOCK_DIR)/eco.key $(BLOCK_DIR)/route.odb
 	$(call restore,route,5_route)
-	PSC_EXTRACT_STEM=5_route $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	PSC_EXTRACT_STEM=5_route $(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
+	$(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(ORFS_RESULTS)/5_4_eco.odb $@
-	cp $(ORFS_RESULTS)/5_route.sdc $(BLOCK_DIR)/eco.sdc
+	cp $(ORFS_RESULTS)/5_4_eco.sdc $(BLOCK_DIR)/eco.sdc
 
 # Final report and GDS. The ECO database takes the place of the stock fill
 # step's output, since the platform has no metal fill rules.
 $(BLOCK_DIR)/final.odb: $(BLOCK_DIR)/final.key $(BLOCK_DIR)/eco.odb
 	$(call restore,eco,6_1_fill)
 	cp $(BLOCK_DIR)/eco.sdc $(ORFS_RESULTS)/6_final.sdc
-	$(ORFS) do-6_report do-gds
+	$(call ORFS_AT,$(THREADS_FINISH)) do-6_report do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $@
 	cp $(ORFS_RESULTS)/6_final.gds $(BLOCK_DIR)/final.gds
 	cp $(ORFS_RESULTS)/6_final.v $(BLOCK_DIR)/final.v
@@ -153,12 +166,12 @@ $(VIEW_DIR)/psc.gds $(VIEW_DIR)/psc.v $(VIEW_DIR)/psc.spef &: $(BLOCK_DIR)/final
 $(VIEW_DIR)/psc.lef $(VIEW_DIR)/psc.sdc &: $(BLOCK_DIR)/final.odb flow/views.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	PSC_VIEW_DIR=$(abspath $(VIEW_DIR)) PSC_VIEW_DB=$(abspath $<) PSC_VIEW_CORNER= \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views
+	  $(call ORFS_AT,$(THREADS_VIEWS)) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views
 
 $(VIEW_DIR)/psc_%.lib: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	PSC_VIEW_DIR=$(abspath $(VIEW_DIR)) PSC_VIEW_DB=$(abspath $<) PSC_VIEW_CORNER=$* \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$*
+	  $(call ORFS_AT,$(THREADS_VIEWS)) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$*
 
 # Placement gate: constraints in both modes, legality and supplies
 check-place: $(PLACED_ODB)

@@ -2,7 +2,7 @@
 
 
 CHECK_DIR := build/checks
-CHECK_CORES ?= 4
+override CHECK_CORES := 4
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_CORES) -exit
 # Tool notes go to the log only.
 CHECK_QUIET = grep -v '^\[\(INFO\|WARNING\)'

@@ -57,6 +57,19 @@ what = "unread_input"
 names = ["s_axis_tdata[112]", "s_axis_tdata[113]", "s_axis_tdata[114]", "s_axis_tdata[115]", "s_axis_tdata[116]", "s_axis_tdata[117]", "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
 reason = "bits 127:112 of s_axis_tdata are ignored on pixel and configuration beats"
 
+# The block's guard band (plan, Timing budgets, Guard band): the slack it keeps
+# at its own sign-off, in both modes and at every corner, ports included, for
+# what the chip's flat timing reads worse (hold inside a block 4 to 6 ps worse
+# than alone on this kit) and for the spread between the flow's final timing
+# and sign-off's.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
