@@ -106,8 +106,8 @@ module psc #(
   // Lane control
   wire         advance;
   wire [167:0] reference;
-  wire [1:0]   lane0_colour;
-  wire [1:0]   lane1_colour;
+  wire [1:0]   lane0_step_colour;
+  wire [1:0]   lane1_step_colour;
   wire [1:0]   group;
   wire [7:0]   threshold_gain;
   wire [13:0]  threshold_offset;
@@ -136,8 +136,8 @@ module psc #(
     .step_strip_last    (step_strip_last),
     .step_strip_config  (step_strip_config),
     .reference          (reference),
-    .lane0_colour       (lane0_colour),
-    .lane1_colour       (lane1_colour),
+    .lane0_step_colour  (lane0_step_colour),
+    .lane1_step_colour  (lane1_step_colour),
     .group              (group),
     .threshold_gain     (threshold_gain),
     .threshold_offset   (threshold_offset),
@@ -188,7 +188,7 @@ module psc #(
     .step_take        (step_take),
     .step_frames      (lane0_frames),
     .neighbourhood    (lane0_neighbourhood),
-    .colour           (lane0_colour),
+    .step_colour      (lane0_step_colour),
     .group            (group),
     .threshold_gain   (threshold_gain),
     .threshold_offset (threshold_offset),
@@ -207,7 +207,7 @@ module psc #(
     .step_take        (step_take),
     .step_frames      (lane1_frames),
     .neighbourhood    (lane1_neighbourhood),
-    .colour           (lane1_colour),
+    .step_colour      (lane1_step_colour),
     .group            (group),
     .threshold_gain   (threshold_gain),
     .threshold_offset (threshold_offset),

@@ -14,7 +14,7 @@ module psc_lane (
   input  wire         step_take,
   input  wire [209:0] step_frames,
   input  wire [125:0] neighbourhood,
-  input  wire [1:0]   colour,
+  input  wire [1:0]   step_colour,
   input  wire [1:0]   group,
   input  wire [7:0]   threshold_gain,
   input  wire [13:0]  threshold_offset,
@@ -45,9 +45,11 @@ module psc_lane (
 
   // Operands
   reg [209:0] frames;
+  reg [1:0]   colour;
 
   always @(posedge operand_clk) begin
     frames <= step_frames;
+    colour <= step_colour;
   end
 
   // Fallback and composite

@@ -20,8 +20,8 @@ module psc_lane_control (
   input  wire         step_strip_last,
   input  wire [33:0]  step_strip_config,
   output reg  [167:0] reference,
-  output wire [1:0]   lane0_colour,
-  output wire [1:0]   lane1_colour,
+  output wire [1:0]   lane0_step_colour,
+  output wire [1:0]   lane1_step_colour,
   output wire [1:0]   group,
   output reg  [7:0]   threshold_gain,
   output wire [13:0]  threshold_offset,
@@ -61,20 +61,9 @@ module psc_lane_control (
   reg        strip_last_0;
   reg [33:0] config_0;
 
-  // Centre colour: lane 0 sits on an even site and lane 1 on the odd site.
-  // The colour is decoded ahead of the operand registers, and each lane has
-  // registers of its own, so that the colour select of a lane's composite,
-  // agreement and fallback starts at a flop beside that lane. The composite
-  // paths were the setup limit with the colour decoded after a shared
-  // register.
-  (* keep *) reg [1:0] lane0_colour_0;
-  (* keep *) reg [1:0] lane1_colour_0;
-
   always @(posedge operand_clk) begin
     reference <= step_reference;
     row_end_0 <= (step_x == 7'd126);
-    lane0_colour_0 <= {step_row_parity ^ step_strip_config[2], step_strip_config[1]};
-    lane1_colour_0 <= {step_row_parity ^ step_strip_config[2], ~step_strip_config[1]};
     strip_first_0 <= step_strip_first;
     strip_last_0 <= step_strip_last;
     config_0 <= step_strip_config;
@@ -100,8 +89,14 @@ module psc_lane_control (
     end
   end
 
-  assign lane0_colour = lane0_colour_0;
-  assign lane1_colour = lane1_colour_0;
+  // Centre colour of the step: lane 0 sits on an even site and lane 1 on the
+  // odd site. Each lane registers its own copy with its operands, because a
+  // colour decoded after a shared register was the setup limit of the
+  // composite select.
+  wire step_row_colour = step_row_parity ^ step_strip_config[2];
+
+  assign lane0_step_colour = {step_row_colour, step_strip_config[1]};
+  assign lane1_step_colour = {step_row_colour, ~step_strip_config[1]};
   assign group = group_0;
 
   // Stage fields
