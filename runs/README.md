@@ -20,9 +20,12 @@ the kit's typical-only view with a 10% derate.
 | w6-grt-h20 | W = 6, hold margin 20 ps at global route | global route (stopped) | n/a | n/a | 3,473 hold buffers, 32 min of repair | n/a | n/a | n/a | n/a | w6-route-eco.rst |
 | w6-grt-slew | W = 6, first grid, scan port buffers, slew margin 25% | detailed route, pass 1 (stopped for the new grid) | +10.1 after global-route repair | 0 | +5.0, 49 hold buffers | 0 (16.4%) | 14,447 after pass 0 | n/a | n/a | none |
 | first-pass | W = 6, frozen RTL, new grid, clean clone, commit 9e80447 | GDS and whole sign-off: SIGNOFF PASS, own checks pass | +6.9 sign-off (flow: -5.3 routed, +6.9 after ECO) | 0 | +3.8 sign-off | 0 (16.8%) | 0 router violations, sign-off drc pass | 8,131 cells (sign-off) | 47.3% | first-pass.rst |
+| closure-probe | first-pass databases, one difference at a time | timing sessions only | n/a | n/a | flow -2.3 against sign-off +3.8, explained | n/a | n/a | n/a | n/a | closure-probe.rst |
+| closure | W = 6, lanes' own colour registers, guard band, commit 4bc3d37, one `make signoff RECORD=1` | GDS and whole sign-off: SIGNOFF PASS with the lock compared, own checks pass | +40.2 sign-off (flow +38.6) | 0 | +12.0 sign-off (flow +12.0) | 0 (18.9%) | 0 router violations after 5 passes; sign-off drc pass on 195 windows in three draws | 8,164 cells (sign-off) | 47.4% | closure.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
 The first-pass folder holds that run's sign-off verdict, ECO log, one-cycle and
-clock reports, worst paths and pictures; runs/signoff.csv holds its recorded
-sign-off figures, against which later sign-off runs are compared.
+clock reports, worst paths and pictures, as the closure folder does for run closure;
+runs/signoff.csv holds the recorded sign-off figures of run closure, against which
+later sign-off runs are compared.
