@@ -85,3 +85,36 @@ reason = "scan flops and chains are put in by the flow after floorplan and globa
 [power]
 mode = "func"
 workload = "+test=workload +figure=pixels_per_cycle"
+
+# Review findings, each fix taken out of the RTL again
+[[fault]]
+patch = "tests/faults/r2_shared_strip_registers.patch"
+fails = "bench:run/test=switch"
+
+[[fault]]
+patch = "tests/faults/r3_tready_from_fifo.patch"
+fails = "bench:run/test=long_stall,ready=stretch,seed=3"
+
+[[fault]]
+patch = "tests/faults/r3_tready_late_reset.patch"
+fails = "bench:run/test=post_reset,pre=pre_reset,reset_after=400,reset_cycles=4"
+
+[[fault]]
+patch = "tests/faults/r4_registered_ready.patch"
+fails = "bench:run/test=workload,ready=random,seed=7"
+
+[[fault]]
+patch = "tests/faults/r5_lower_row_unchecked.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/s1_held_beat_claims.patch"
+fails = "bench:run/test=long_stall,ready=stretch,seed=3"
+
+[[fault]]
+patch = "tests/faults/s2_replicated_edge.patch"
+fails = "bench:run/test=motion_edges"
+
+[[fault]]
+patch = "tests/faults/s3_frame_zero_only.patch"
+fails = "bench:run/test=gaps"
