@@ -46,7 +46,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +figure=pixels_per_cycle",
+      "+test=workload +figure=pixels_per_cycle +steady_input",
       "+test=four_frame +figure=pixels_per_cycle_four",
       "+test=switch",
       "+test=long_stall +ready=stretch +seed=3",

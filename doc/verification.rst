@@ -141,7 +141,11 @@ fails on any of these:
   lines are read 48 digits wide because ``$readmemh`` truncates long lines
   silently),
 * no transfer on either port for 2,000 cycles in which ``m_axis_tready`` is high,
-  or a run longer than its cycle limit.
+  or a run longer than its cycle limit,
+* with ``+steady_input``, any cycle after reset in which TVALID is high and
+  ``s_axis_tready`` low. In sixteen-frame mode with the output always ready the
+  input goes first on its banks and never waits, so a wait here means lost
+  output cycles (R1).
 
 After the last expected beat the receiver stays ready for another 200 cycles to
 catch extra beats. A run around a reset in mid-traffic sends a first case, asserts
@@ -170,6 +174,7 @@ Plusarg                  Meaning
 ``+figure=NAME``         print ``FIGURE NAME`` with the output pixels per cycle
                          from the first to the last output beat
 ``+timeout=N``           cycle limit (default 20,000 plus 8 per beat)
+``+steady_input``        fail when the input is held off after reset
 =======================  ======================================================
 
 Every run also prints ``FIGURE cycles``. The runs below are those of the sign-off
@@ -179,8 +184,9 @@ configuration. They take well under a second together on the RTL.
 Run                  Plusargs                                        Checks                              Finding
 ===================  ==============================================  ==================================  =======
 workload             ``+test=workload +figure=pixels_per_cycle``     sustained sixteen-frame rate with   R1
-                                                                     TVALID and ready always high, and
-                                                                     the activity for power
+                     ``+steady_input``                               TVALID and ready always high, the
+                                                                     input never held off, and the
+                                                                     activity for power
 four_frame           ``+test=four_frame``                            four-frame mode and its rate
                      ``+figure=pixels_per_cycle_four``
 switch               ``+test=switch``                                back-to-back strips that change     R2

@@ -36,7 +36,7 @@ for depth in "${depths[@]}"; do
     continue
   fi
 
-  "$work/obj/Vpsc_tb" +test=workload +figure=pixels_per_cycle +period_ns=0.941 > "$work/run.log" 2>&1 || true
+  "$work/obj/Vpsc_tb" +test=workload +figure=pixels_per_cycle +steady_input +period_ns=0.941 > "$work/run.log" 2>&1 || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$work/run.log" | tail -n 1 || true)
   rate=$(awk '$1 == "FIGURE" && $2 == "pixels_per_cycle" {print $3}' "$work/run.log")
   echo "W=$depth pixels_per_cycle ${rate:-none} ${verdict:-no verdict}"

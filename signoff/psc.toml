@@ -84,9 +84,13 @@ reason = "scan flops and chains are put in by the flow after floorplan and globa
 # run (the bench's workload run that gives bench_pixels_per_cycle).
 [power]
 mode = "func"
-workload = "+test=workload +figure=pixels_per_cycle"
+workload = "+test=workload +figure=pixels_per_cycle +steady_input"
 
 # Review findings, each fix taken out of the RTL again
+[[fault]]
+patch = "tests/faults/r1_neighbour_pair_first.patch"
+fails = "bench:run/test=workload,figure=pixels_per_cycle,steady_input"
+
 [[fault]]
 patch = "tests/faults/r2_shared_strip_registers.patch"
 fails = "bench:run/test=switch"

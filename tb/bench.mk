@@ -6,7 +6,7 @@ BENCH_SOURCES := tb/psc_tb.sv $(wildcard rtl/*.v) tb/models/fakeram_256x64.v tb/
 
 # The same list stands as the bench plusargs in design.json
 BENCH_RUNS := \
-  "+test=workload +figure=pixels_per_cycle" \
+  "+test=workload +figure=pixels_per_cycle +steady_input" \
   "+test=four_frame +figure=pixels_per_cycle_four" \
   "+test=switch" \
   "+test=long_stall +ready=stretch +seed=3" \

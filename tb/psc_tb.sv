@@ -35,6 +35,7 @@ module psc_tb;
   integer stall_after;
   integer stall_cycles;
   integer timeout_cycles;
+  reg steady_input;
 
   // Ports
   reg clk = 1'b0;
@@ -95,6 +96,8 @@ module psc_tb;
   integer received [PRE:MAIN];
   integer first_out_cycle = 0;
   integer last_out_cycle = 0;
+  integer input_held_cycles = 0;
+  integer first_held_cycle = 0;
 
   integer errors = 0;
   integer messages = 0;
@@ -209,6 +212,7 @@ module psc_tb;
     stall_after = -1;
     stall_cycles = 600;
     timeout_cycles = 0;
+    steady_input = $test$plusargs("steady_input");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("pre=%s", pre_name));
     void'($value$plusargs("ready=%s", ready_mode));
@@ -540,6 +544,14 @@ module psc_tb;
       end
     end
 
+    // Input held off, which a sixteen-frame strip with the output always ready
+    // must never see because the input goes first on its banks
+    if (which == case_after && cycle >= reset_end + 2 && s_axis_tvalid && s_axis_tready !== 1'b1) begin
+      if (input_held_cycles == 0)
+        first_held_cycle <= cycle;
+      input_held_cycles <= input_held_cycles + 1;
+    end
+
     // Progress watchdog, counting only cycles in which the output may move
     moved = (m_axis_tvalid && m_axis_tready) || (s_axis_tvalid && s_axis_tready);
     if (moved || which == BARRED || which == NONE || draining)
@@ -566,6 +578,9 @@ module psc_tb;
       $display("input held off for %0d cycles while the output was stalled", blocked_cycles);
     if (ready_mode == "stretch" && blocked_cycles == 0)
       fail("the output stalls never held off the input");
+    if (steady_input && input_held_cycles > 0)
+      fail($sformatf("s_axis_tready low with TVALID high for %0d cycles from edge %0d, where the input may never wait",
+                     input_held_cycles, first_held_cycle));
     if (accepted[MAIN] != in_count[MAIN])
       fail($sformatf("%0d of %0d input beats accepted", accepted[MAIN], in_count[MAIN]));
     if (received[MAIN] != out_count[MAIN])
