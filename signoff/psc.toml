@@ -122,3 +122,50 @@ fails = "bench:run/test=motion_edges"
 [[fault]]
 patch = "tests/faults/s3_frame_zero_only.patch"
 fails = "bench:run/test=gaps"
+
+# Own layout checks, each on a damaged copy of the final database or netlist
+[[fault]]
+patch = "tests/faults/onecycle_multicycle.patch"
+command = "make onecycle-paths DB=build/psc/final.odb SPEF=build/psc/final.spef"
+says = "window_read: exceptions constraints/func.sdc"
+needs = ["build/psc/final.odb", "build/psc/final.spef"]
+release = true
+
+[[fault]]
+name = "scan_chain_broken"
+build = "tclsh tests/faults/break_scan_chain.tcl"
+command = "make scan-shift NETLIST=build/psc/final.v"
+says = "SCAN FAIL: chain trace"
+needs = ["build/psc/final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/floorplan_signal_m8.patch"
+command = "make check-floorplan PLACED_ODB=build/psc/final.odb -o build/psc/final.odb -o build/psc/final.key"
+says = "FAIL signal_layers: M2 to M8"
+needs = ["build/psc/final.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_core_shrunk"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/shrink_core.tcl"
+command = "make check-floorplan PLACED_ODB=build/psc/final.odb -o build/psc/final.odb -o build/psc/final.key"
+says = "FAIL frozen_outline"
+needs = ["build/psc/final.odb"]
+release = true
+
+[[fault]]
+name = "slvt_swapped"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/slvt_swap.tcl"
+command = "make slvt-share DB=build/psc/final.odb"
+says = "SLVT FAIL"
+needs = ["build/psc/final.odb"]
+release = true
+
+[[fault]]
+name = "sram_clock_late"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/late_sram_clock.tcl"
+command = "make clock-report DB=build/psc/final.odb SPEF=build/psc/final.spef"
+says = "CLOCK FAIL SRAM mean minus flop mean"
+needs = ["build/psc/final.odb", "build/psc/final.spef"]
+release = true
