@@ -273,6 +273,84 @@ check-floorplan     ``scripts/check_floorplan.tcl``   utilisation, outline, keep
                                                       SRAM orientation, signal wires above M7,
                                                       supply pins off M9, or unbalanced chains
 four-state          ``scripts/four_state.sh``         a control output unknown after reset (R7, R8)
-pixel-rate          ``scripts/pixel_rate.sh``         the workload under 1.9 pixels a cycle at
-                                                      W = 6 or W = 12 (R1, R6)
+pixel-rate          ``scripts/pixel_rate.sh``         the workload under 1.9 pixels a cycle, or
+                                                      its input held off, at W = 6 or W = 12
+                                                      (R1, R6)
 ==================  ================================  =============================================
+
+Faults
+------
+
+The sign-off configuration plants a deliberate bug in a copy of the project for
+every high review finding and for five of the own layout checks, and each bug must
+turn a passing check into a failing one. A finding's fault is a patch under
+``tests/faults/`` that takes the finding's fix out of the RTL again, and the bench
+run that covers the finding must fail.
+
+==============================  ==================================  ==================  ==================================
+Fault                           Fix taken out                       Run                 First failure
+==============================  ==================================  ==================  ==================================
+``r1_neighbour_pair_first``     both neighbour words read in one    workload            the input waits 159 cycles from
+                                cycle, with the refill first (R1)                       edge 401, and the rate falls to
+                                                                                        1.869 pixels a cycle
+``r2_shared_strip_registers``   every row slot reads the newest     switch              output beat 512 differs
+                                strip's registers (R2)
+``r3_tready_from_fifo``         ``s_axis_tready`` follows the FIFO  long_stall          output beat 512 differs
+                                fill alone (R3)
+``r3_tready_late_reset``        ``s_axis_tready`` cleared by the    mid-traffic reset   ``s_axis_tready`` high inside the
+                                units' reset (R3)                                       first reset
+``r4_registered_ready``         the output register loaded from a   random ready        an output beat changes before it
+                                registered ``m_axis_tready`` (R4)                       is taken
+``r5_lower_row_unchecked``      the lower neighbour read as soon    gaps                output beat 256 differs
+                                as row ``r+1`` has started (R5)
+``s1_held_beat_claims``         a beat that may not be written      long_stall          no transfer for 2,000 cycles
+                                claims its banks (S1)
+``s2_replicated_edge``          the edge site repeated at the left  motion_edges        output beat 0 differs
+                                and right borders (S2)
+``s3_frame_zero_only``          reads check only frame 0 of row     gaps                output beat 768 differs
+                                ``r+1`` (S3)
+==============================  ==================================  ==================  ==================================
+
+With R1's fix taken out, every bench run passed at first, because the design stays
+correct and only gets slower. The ``+steady_input`` check of the workload run was
+added for it (Bench runs). ``signoff run signoff/psc.toml -j 3 --only faults`` runs
+these nine faults, which took 4 min 13 s at commit 02b7279 (252 s in the check, on a
+busy machine), and caught all nine.
+
+A layout fault damages the copy's final database or netlist, or the constraints or
+flow settings that a check reads, and the check must then fail and print the text
+given in the configuration.
+
+=========================  ===============  ==================================  ================================================
+Fault                      Check            Damage                              Text that must be printed
+=========================  ===============  ==================================  ================================================
+``onecycle_multicycle``    onecycle-paths   a two-cycle exception from the      ``window_read: exceptions constraints/func.sdc``
+                                            reference centre pointer to the
+                                            lanes' reference operands
+``scan_chain_broken``      scan-shift       the first scan flop's SI moved      ``SCAN FAIL: chain trace``
+                                            onto its D net
+``floorplan_signal_m8``    check-floorplan  ``MAX_ROUTING_LAYER`` set to M8     ``FAIL signal_layers: M2 to M8``
+``floorplan_core_shrunk``  check-floorplan  the core 10.8 um shorter at the     ``FAIL frozen_outline``
+                                            top
+``slvt_swapped``           slvt-share       every third RVT or LVT cell         ``SLVT FAIL``
+                                            swapped to SLVT, 33.50% in all
+``sram_clock_late``        clock-report     an HB4xp67 delay cell in place of   ``CLOCK FAIL SRAM mean minus flop mean``
+                                            each SRAM's clock buffer, so the
+                                            SRAM clock arrives 263.0 ps after
+                                            the flops at SS and 101.0 ps after
+                                            at FF
+=========================  ===============  ==================================  ================================================
+
+These need the final database, netlist or parasitics, so they carry
+``release = true`` and are planted only in a release run, which runs every check.
+``--only faults`` leaves them out with a note. We tested them on a copy of the
+first-pass database (run first-pass) in the build folder: every check passed on the
+clean copy and failed on the damaged one with its text, first by hand and then in
+one sign-off run from a working copy in which ``release = true`` was removed and the
+checks used two OpenROAD threads. That run caught all fifteen faults in 29 min at
+``-j 1``. The first-pass netlist predates the lane control change that gives each
+lane's colour its own registers, so it serves these layout faults only.
+
+The four-state and pixel-rate checks have no fault of their own. The pixel-rate
+script runs the workload with the same input check that catches the R1 fault, and
+the four-state run was seen to fail on the input named in its description above.
