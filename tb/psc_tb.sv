@@ -544,8 +544,9 @@ module psc_tb;
       end
     end
 
-    // Input held off, which a sixteen-frame strip with the output always ready
-    // must never see because the input goes first on its banks
+    // Count the cycles in which the input is held off. With +steady_input any such
+    // cycle fails the run, since in a sixteen-frame strip with the output always
+    // ready the input goes first on its banks and never has to wait.
     if (which == case_after && cycle >= reset_end + 2 && s_axis_tvalid && s_axis_tready !== 1'b1) begin
       if (input_held_cycles == 0)
         first_held_cycle <= cycle;
