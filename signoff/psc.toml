@@ -84,4 +84,88 @@ reason = "scan flops and chains are put in by the flow after floorplan and globa
 # run (the bench's workload run that gives bench_pixels_per_cycle).
 [power]
 mode = "func"
-workload = "+test=workload +figure=pixels_per_cycle"
+workload = "+test=workload +figure=pixels_per_cycle +steady_input"
+
+# Review findings, each fix taken out of the RTL again
+[[fault]]
+patch = "tests/faults/r1_neighbour_pair_first.patch"
+fails = "bench:run/test=workload,figure=pixels_per_cycle,steady_input"
+
+[[fault]]
+patch = "tests/faults/r2_shared_strip_registers.patch"
+fails = "bench:run/test=switch"
+
+[[fault]]
+patch = "tests/faults/r3_tready_from_fifo.patch"
+fails = "bench:run/test=long_stall,ready=stretch,seed=3"
+
+[[fault]]
+patch = "tests/faults/r3_tready_late_reset.patch"
+fails = "bench:run/test=post_reset,pre=pre_reset,reset_after=400,reset_cycles=4"
+
+[[fault]]
+patch = "tests/faults/r4_registered_ready.patch"
+fails = "bench:run/test=workload,ready=random,seed=7"
+
+[[fault]]
+patch = "tests/faults/r5_lower_row_unchecked.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/s1_held_beat_claims.patch"
+fails = "bench:run/test=long_stall,ready=stretch,seed=3"
+
+[[fault]]
+patch = "tests/faults/s2_replicated_edge.patch"
+fails = "bench:run/test=motion_edges"
+
+[[fault]]
+patch = "tests/faults/s3_frame_zero_only.patch"
+fails = "bench:run/test=gaps"
+
+# Own layout checks, each on a damaged copy of the final database or netlist
+[[fault]]
+patch = "tests/faults/onecycle_multicycle.patch"
+command = "make onecycle-paths DB=build/psc/final.odb SPEF=build/psc/final.spef"
+says = "window_read: exceptions constraints/func.sdc"
+needs = ["build/psc/final.odb", "build/psc/final.spef"]
+release = true
+
+[[fault]]
+name = "scan_chain_broken"
+build = "tclsh tests/faults/break_scan_chain.tcl"
+command = "make scan-shift NETLIST=build/psc/final.v"
+says = "SCAN FAIL: chain trace"
+needs = ["build/psc/final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/floorplan_signal_m8.patch"
+command = "make check-floorplan PLACED_ODB=build/psc/final.odb -o build/psc/final.odb -o build/psc/final.key"
+says = "FAIL signal_layers: M2 to M8"
+needs = ["build/psc/final.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_core_shrunk"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/shrink_core.tcl"
+command = "make check-floorplan PLACED_ODB=build/psc/final.odb -o build/psc/final.odb -o build/psc/final.key"
+says = "FAIL frozen_outline"
+needs = ["build/psc/final.odb"]
+release = true
+
+[[fault]]
+name = "slvt_swapped"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/slvt_swap.tcl"
+command = "make slvt-share DB=build/psc/final.odb"
+says = "SLVT FAIL"
+needs = ["build/psc/final.odb"]
+release = true
+
+[[fault]]
+name = "sram_clock_late"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/late_sram_clock.tcl"
+command = "make clock-report DB=build/psc/final.odb SPEF=build/psc/final.spef"
+says = "CLOCK FAIL SRAM mean minus flop mean"
+needs = ["build/psc/final.odb", "build/psc/final.spef"]
+release = true
