@@ -2,7 +2,8 @@
 
 # Threads of each stage, pinned: the placer, the router and the repairs give
 # the same result again only at the same count. Detailed routing takes 12 (about
-# 25 GB at the peak); the others take 8. Not to be set on the command line.
+# 25 GB at the peak), the view sessions 2 and the others 8. Not to be set on
+# the command line.
 override THREADS_SYNTH := 8
 override THREADS_FLOORPLAN := 8
 override THREADS_PLACE := 8
@@ -11,7 +12,7 @@ override THREADS_GRT := 8
 override THREADS_ROUTE := 12
 override THREADS_ECO := 8
 override THREADS_FINISH := 8
-override THREADS_VIEWS := 8
+override THREADS_VIEWS := 2
 override FLOW_CORES := 8
 BLOCK_DIR = build/psc
 VIEW_DIR = build/views
@@ -150,10 +151,17 @@ $(BLOCK_DIR)/final.odb: $(BLOCK_DIR)/final.key $(BLOCK_DIR)/eco.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(BLOCK_DIR)/final.sdc
 
 # Hand-off views
-# Each Liberty view is written in a session with only its own corner loaded.
+# Each Liberty view is written in a session of its own mode and corner: with
+# several corners loaded, the fast view got the slow clock-to-output.
+VIEW_MODES = func shift
 VIEW_CORNERS = SS TT FF
-VIEWS = $(VIEW_DIR)/psc.gds $(VIEW_DIR)/psc.lef $(VIEW_DIR)/psc.v $(VIEW_DIR)/psc.spef $(VIEW_DIR)/psc.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/psc_$(corner).lib)
+VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/psc_$(mode)_$(corner).lib))
+VIEWS = $(VIEW_DIR)/psc.gds $(VIEW_DIR)/psc.lef $(VIEW_DIR)/psc.v $(VIEW_DIR)/psc.spef \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/psc_$(mode).sdc) $(VIEW_LIBERTY)
+VIEW_SESSION = PSC_VIEW_DIR=$(VIEW_DIR) PSC_VIEW_DB=$(BLOCK_DIR)/final.odb PSC_VIEW_SPEF=$(VIEW_DIR)/psc.spef \
+	openroad -no_init -no_splash -threads $(THREADS_VIEWS) -exit flow/views.tcl
+VIEW_LOGS = $(VIEW_DIR)/logs
+view_log = > $(VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
 
 views: $(VIEWS)
 
@@ -163,15 +171,19 @@ $(VIEW_DIR)/psc.gds $(VIEW_DIR)/psc.v $(VIEW_DIR)/psc.spef &: $(BLOCK_DIR)/final
 	cp $(BLOCK_DIR)/final.v $(VIEW_DIR)/psc.v
 	cp $(BLOCK_DIR)/final.spef $(VIEW_DIR)/psc.spef
 
-$(VIEW_DIR)/psc.lef $(VIEW_DIR)/psc.sdc &: $(BLOCK_DIR)/final.odb flow/views.tcl constraints/func.sdc
-	@mkdir -p $(@D)
-	PSC_VIEW_DIR=$(abspath $(VIEW_DIR)) PSC_VIEW_DB=$(abspath $<) PSC_VIEW_CORNER= \
-	  $(call ORFS_AT,$(THREADS_VIEWS)) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views
+$(VIEW_DIR)/psc.lef: $(BLOCK_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(VIEW_LOGS)
+	PSC_VIEW=abstract $(VIEW_SESSION) $(call view_log,abstract)
 
-$(VIEW_DIR)/psc_%.lib: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tcl constraints/func.sdc
-	@mkdir -p $(@D)
-	PSC_VIEW_DIR=$(abspath $(VIEW_DIR)) PSC_VIEW_DB=$(abspath $<) PSC_VIEW_CORNER=$* \
-	  $(call ORFS_AT,$(THREADS_VIEWS)) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$*
+$(VIEW_DIR)/psc_%.sdc: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tcl flow/libraries.tcl constraints/%.sdc
+	@mkdir -p $(VIEW_LOGS)
+	PSC_VIEW=constraints PSC_VIEW_MODE=$* $(VIEW_SESSION) $(call view_log,$*_sdc)
+
+$(VIEW_DIR)/psc_%.lib: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tcl flow/libraries.tcl \
+	constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(VIEW_LOGS)
+	PSC_VIEW=timing PSC_VIEW_MODE=$(word 1,$(subst _, ,$*)) PSC_VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(VIEW_SESSION) $(call view_log,$*)
 
 # Placement gate: constraints in both modes, legality and supplies
 check-place: $(PLACED_ODB)

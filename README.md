@@ -104,7 +104,7 @@ on the placed database and the floorplan check. Other targets:
 | make synth, floorplan, place, cts, grt, route, eco, finish | the flow stages, each saved under build/psc and run again only when the content of its inputs changes |
 | make signoff | the flow to GDS, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`); `RECORD=1` also writes runs/signoff.csv |
 | make own-checks | the own checks alone, on build/psc/final.odb |
-| make views | the hand-off views under build/views: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
+| make views | the hand-off views under build/views: GDS, LEF abstract, Liberty of both modes at SS, TT and FF (one mode and corner a session), netlist, SPEF and the SDC of both modes |
 | make images | the final layout picture and the global-route congestion map |
 
 Tools
