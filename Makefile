@@ -35,14 +35,16 @@ ci: model-test cases-check
 signoff-quick:
 	$(SIGNOFF) run signoff/psc.toml --only lock,design,bench
 
-# Full rebuild to GDS, the sign-off command on the whole design, and the
-# project's own checks on the final database, side by side; both run to the end
-# whatever the other gives.
-# RECORD=1 writes the run's figures to runs/signoff.csv, for a release.
-signoff: finish
+# Full rebuild to GDS and the hand-off views, the sign-off command on the
+# whole design, and the project's own checks on the final database, side by
+# side; both run to the end whatever the other gives. The views come first, so
+# that sign-off compares the committed ones with them.
+# RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 applies
+# the release bars, under which no pending item may stand.
+signoff: finish views
 	@mkdir -p build/checks; status=0; \
 	scripts/own_checks.sh > build/checks/own_checks.txt 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/psc.toml -j 10 $(if $(RECORD),--record) || status=1; \
+	$(SIGNOFF) run signoff/psc.toml -j 10 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	wait $$own || status=1; \
 	cat build/checks/own_checks.txt; \
 	exit $$status

@@ -48,7 +48,7 @@ define restore
 	cp $(BLOCK_DIR)/$(1).sdc $(ORFS_RESULTS)/$(2).sdc
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish views images stage_inputs check-place check-floorplan
+.PHONY: synth floorplan place cts grt route eco finish views update-views images stage_inputs check-place check-floorplan
 
 PLACED_ODB = $(BLOCK_DIR)/place.odb
 
@@ -184,6 +184,12 @@ $(VIEW_DIR)/psc_%.lib: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tc
 	@mkdir -p $(VIEW_LOGS)
 	PSC_VIEW=timing PSC_VIEW_MODE=$(word 1,$(subst _, ,$*)) PSC_VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(VIEW_SESSION) $(call view_log,$*)
+
+# The committed abstract and Liberty views, which sign-off holds equal to the
+# ones just built
+update-views: $(VIEW_DIR)/psc.lef $(VIEW_LIBERTY)
+	@mkdir -p views
+	cp $^ views/
 
 # Placement gate: constraints in both modes, legality and supplies
 check-place: $(PLACED_ODB)

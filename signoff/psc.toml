@@ -74,6 +74,15 @@ min = 0.010
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Hand-off views, committed for chip integration and written again by make views
+[[rebuilt]]
+committed = "views/psc.lef"
+built = "build/views/psc.lef"
+
+[[rebuilt]]
+committed = "views/psc_*.lib"
+built = "build/views/psc_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
