@@ -266,6 +266,12 @@ clock-report        ``scripts/clock_report.tcl``      no built tree, or SRAM clo
 check-floorplan     ``scripts/check_floorplan.tcl``   utilisation, outline, keep-outs, pin sides,
                                                       SRAM orientation, signal wires above M7,
                                                       supply pins off M9, or unbalanced chains
+compare-views       ``scripts/compare_views.tcl``     a hand-off abstract off the frozen outline,
+                                                      the pin plan or the database's pins, a
+                                                      hand-off SDC that reads another file or leaves
+                                                      an endpoint unconstrained, or a Liberty arc at
+                                                      a port more than 1 ps or 0.5% from the block's
+                                                      own nominal timing at its corner
 four-state          ``scripts/four_state.sh``         a control output unknown after reset (R7, R8)
 pixel-rate          ``scripts/pixel_rate.sh``         the workload under 1.9 pixels a cycle at
                                                       W = 6 or W = 12 (R1, R6)

@@ -7,7 +7,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_CORES) -exit
 # Tool notes go to the log only.
 CHECK_QUIET = grep -v '^\[\(INFO\|WARNING\)'
 
-.PHONY: onecycle-paths slvt-share scan-shift clock-report
+.PHONY: onecycle-paths slvt-share scan-shift clock-report compare-views
 
 # One-cycle paths, setup and hold at SS, TT and FF, one session a corner.
 # SPEF names the parasitics (one set of rules serves every corner).
@@ -46,3 +46,21 @@ clock-report:
 	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=FF CHECK_SPEF=$(SPEF) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_ff.log | $(CHECK_QUIET) || status=1; \
 	exit $$status
+
+# Hand-off views read back against the final database: the abstract, each
+# mode's constraints alone, and each Liberty view at its own corner. LEF names
+# another abstract to compare (tests/cases/psc_pin_moved.lef must fail).
+COMPARE_SESSIONS = abstract constraints:func constraints:shift \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),timing:$(mode):$(corner)))
+COMPARE_OPENROAD = openroad -no_init -no_splash -threads 2 -exit scripts/compare_views.tcl
+
+compare-views:
+	@mkdir -p $(VIEW_DIR)/compare
+	@set -o pipefail; { status=0; \
+	for session in $(COMPARE_SESSIONS); do \
+	  IFS=: read part mode corner <<< "$$session"; \
+	  COMPARE_PART=$$part COMPARE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_LEF=$(LEF) \
+	  COMPARE_DB=$(or $(DB),build/psc/final.odb) COMPARE_VIEWS=$(VIEW_DIR) \
+	    $(COMPARE_OPENROAD) 2>&1 | tee $(VIEW_DIR)/compare/$${session//:/_}.log | $(CHECK_QUIET) || status=1; \
+	  echo; \
+	done; exit $$status; } | tee $(VIEW_DIR)/compare.txt

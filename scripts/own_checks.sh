@@ -32,6 +32,7 @@ checks=(
   "scan-shift|scan-shift NETLIST=$netlist"
   "clock-report|clock-report DB=$db SPEF=$spef"
   "check-floorplan|check-floorplan PLACED_ODB=$db -o $db"
+  "compare-views|compare-views DB=$db"
   "four-state|four-state"
   "pixel-rate|pixel-rate"
 )

@@ -105,6 +105,7 @@ on the placed database and the floorplan check. Other targets:
 | make signoff | the flow to GDS, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`); `RECORD=1` also writes runs/signoff.csv |
 | make own-checks | the own checks alone, on build/psc/final.odb |
 | make views | the hand-off views under build/views: GDS, LEF abstract, Liberty of both modes at SS, TT and FF (one mode and corner a session), netlist, SPEF and the SDC of both modes |
+| make compare-views | the hand-off views read back against the final database: the abstract against the outline and pins, both SDCs alone, each Liberty view against the block's own timing at its corner (about 10 min) |
 | make images | the final layout picture and the global-route congestion map |
 
 Tools
