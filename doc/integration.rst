@@ -6,6 +6,12 @@ fakeram_256x64 SRAMs inside. This note gives what the chip team needs to place i
 power it, clock it and close timing around it. The ports and their behaviour are in
 the interface document, and the derivations behind the numbers are in the plan.
 
+Every measured figure below comes from run first-pass, the routed database that
+the committed views were written from, and is marked (first-pass). The figures are
+printed by ``make integration-figures`` (``scripts/integration_figures.tcl``) from
+the final database, its SPEF, the hand-off views and the sign-off reports, so they
+can be written again for a new layout.
+
 Macro
 -----
 
@@ -14,34 +20,141 @@ Item              Value
 ================  ==================================================
 Outline           139.05 x 222.48 um (die)
 Core              134.73 x 218.16 um, inset 2.16 um
-Pins              stream input on the west edge, stream output on the
-                  east edge, clock, reset and scan on the north edge
+Pins              stream input on the west edge and stream output on
+                  the east edge, on M4 at a 0.576 um pitch and
+                  centred on the core, and clock, reset and scan on
+                  the north edge on M5
 Routing inside    M2 to M7 for signals, M1 to M9 for the supply
-Supply pins       VDD and VSS straps on M9, 1.6 um wide at a
-                  21.6 um pitch, six of each
+Supply pins       six VDD and six VSS straps on M9, 1.6 um wide
 ================  ==================================================
 
-The chip's own routing may cross the macro on M8 and M9 only where it keeps clear of
-the block's straps, so the simplest plan is to run the chip grid's M9 straps onto the
-block's M9 pins and keep other wires off the macro.
+Power grid and routing over the macro
+-------------------------------------
 
-Clock and reset
----------------
+The block's supply pins are its own M9 straps, which run from y = 2.151 um to
+y = 220.329 um in the macro's frame. Each net repeats at a 21.6 um pitch, and a VSS
+strap runs 1.6 um to the left of each VDD strap (first-pass):
 
-``clk`` is the only clock. Function mode runs at 941 ps and scan shift at 10 ns with
-``scan_en`` high. The clock tree inside the macro starts at the north pin, so the
+=====  =============================================================
+Net    Left edge of each 1.6 um strap (um, macro frame)
+=====  =============================================================
+VDD    15.36, 36.96, 58.56, 80.16, 101.76, 123.36
+VSS    12.16, 33.76, 55.36, 76.96, 98.56, 120.16
+=====  =============================================================
+
+The chip grid joins the block on M9 itself, since the block has nothing above it.
+The chip's M9 straps must therefore cross the macro exactly on these twelve
+straps, with the same width and the same net, which a chip grid at a 21.6 um
+pitch (or a whole multiple of it) in phase with the macro gives. A chip strap
+between two block straps would cross the obstruction and cannot be joined. The
+chip's M8 straps stop at the macro's edge, and the block's own M8 and M9 straps
+carry the current inside.
+
+The abstract obstructs every layer from M1 to M9 over the whole outline apart
+from a 2.14 um strip along the south edge, which holds no shape of the block
+(first-pass). Nothing of the chip may therefore route over the macro, and the
+chip's M9 straps may cross it only on the pins above. The specification keeps M8
+and M9 for power, so no chip signal needs them.
+
+Clock
+-----
+
+``clk`` is the only clock. Function mode runs at 941 ps and scan shift at 10 ns
+with ``scan_en`` high. The tree inside the macro starts at the north pin, so the
 chip's tree should treat the pin as one sink and balance to the block's insertion
-delay, which the Liberty views carry.
+delay. The Liberty views carry it as the minimum and maximum clock tree path from
+the pin, without derate, which is what a tree builder reads:
 
-``rst_n`` is synchronous and asserted low. It is registered at the north edge, so it
-needs to be synchronous to ``clk`` at the pin with half a period of budget outside.
-The interface gives the exact edges at which the streams stop and start again.
+======  ====================  ====================  ==============================
+Corner  Views, min to max     Sign-off mean at the  Sign-off min to max at the
+        from the pin (ps)     flops (ps)            flops (ps)
+======  ====================  ====================  ==============================
+SS      278.0 to 384.6        400.4                 351.0 to 443.0
+TT      214.3 to 291.3        289.5                 255.1 to 321.9
+FF      175.2 to 237.5        228.7                 200.5 to 255.4
+======  ====================  ====================  ==============================
+
+All figures are from first-pass. The sign-off columns include the BUFx2 that the
+block's constraints put on the clock pin, which with the pin's 17.4 fF takes 70.4 ps
+to the first clock buffer at SS (49.2 ps at TT, 38.8 ps at FF), and take each
+register midway between its early and late arrival under 5% OCV. The SRAM clock
+pins sit 21.4 ps (SS) and 18.1 ps (FF) ahead of the flops' mean, and the skew over
+all flops is 92.1 ps.
+
+The port budgets count from the mean arrival, so the registers on port paths must
+sit close to it. Their spread and their largest distance from the mean by port
+class (first-pass, ps):
+
+==================  =========  ================  ================  ================
+Port class          Registers  SS spread, off    TT spread, off    FF spread, off
+                               mean              mean              mean
+==================  =========  ================  ================  ================
+s_axis inputs       121        36.3, 25.5        32.2, 21.1        30.4, 18.9
+s_axis_tready       1          0, 5.3            0, 0.6            0, 2.2
+m_axis outputs      89         7.0, 17.0         7.8, 12.9         8.8, 11.1
+m_axis_tready       178        7.3, 17.3         7.9, 13.1         9.0, 11.3
+rst_n               1          0, 18.2           0, 11.1           0, 6.9
+scan_en, scan_in    8          53.4, 35.7        35.9, 25.2        25.4, 19.0
+scan_out            8          30.6, 17.8        23.2, 14.5        19.7, 12.7
+==================  =========  ================  ================  ================
+
+Sign-off allows 5% of the period (47.05 ps) off the mean, and the largest is the
+scan input class at 35.7 ps (SS).
+
+Reset and mode changes
+----------------------
+
+``rst_n`` is synchronous and asserted low. It is registered at the north edge,
+so it needs to be synchronous to ``clk`` at the pin with half a period of budget
+outside, and ``clk`` must run while it is low. One cycle low is enough. The
+interface gives the exact edges at which the streams stop and start again. The
+first input transfer can happen at edge D0+2, where D0 is the first rising edge
+that samples ``rst_n`` high.
+
+The choice between four and sixteen frames, and every other setting, arrives
+in band in configuration beats, so no pin changes with it.
+
+Scan shift is selected by ``scan_en`` high. Sign-off times each mode with
+``scan_en`` held, low in function mode and high in shift mode, so a change of
+``scan_en`` is not signed off. The flow timed ``scan_en`` as a free input at 941 ps
+with 282 ps outside, so a change at the 10 ns shift rate lies well inside what it
+repaired, and a change at the functional rate is not covered. The SRAMs are
+disabled while ``scan_en`` is high. A shift leaves every register with test data,
+so function mode must start with a reset.
+
+Scan chains
+-----------
+
+There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, stitched by
+location across eighths of the core. The scan flops are SDFHx1, which has only a
+QN output, so every flop on a chain inverts. We traced the chains on the final
+netlist and found no inverter or other cell between the flops, only buffers
+(first-pass):
+
+=============  ===============  =====  ==========  ======================
+Input          Output           Flops  Inversions  scan_out after N shifts
+=============  ===============  =====  ==========  ======================
+scan_in[0]     scan_out[0]      989    989         inverted
+scan_in[1]     scan_out[1]      990    990         true
+scan_in[2]     scan_out[2]      989    989         inverted
+scan_in[3]     scan_out[3]      990    990         true
+scan_in[4]     scan_out[4]      989    989         inverted
+scan_in[5]     scan_out[5]      990    990         true
+scan_in[6]     scan_out[6]      989    989         inverted
+scan_in[7]     scan_out[7]      990    990         true
+=============  ===============  =====  ==========  ======================
+
+So a bit shifted into ``scan_in[0]`` comes out of ``scan_out[0]`` 989 clocks
+later and inverted, and a bit shifted into ``scan_in[1]`` comes out 990 clocks
+later as it went in. The k-th flop of a chain stores the bit that entered k clocks
+earlier, inverted k - 1 times, which the pattern generator must take into account.
+The 7,916 scan flops are all SDFHx1 (7,886 LVT and 30 RVT).
 
 Timing budgets
 --------------
 
-The block closes its side of each port to the budgets below. The chip side must meet
-the rest.
+The block closes its side of each port to the budgets below. The chip side must
+meet the rest.
 
 ==================================  ======================================
 Ports                               Delay outside the block
@@ -56,25 +169,143 @@ scan_en, scan_in, scan_out          282 ps in function mode, 2 ns in shift
 
 Each input is assumed to be driven by a BUFx2_ASAP7_75t_R and each output to drive
 4 fF. Minimum delays are zero, so the hold side of every port is closed inside the
-block.
+block. The margins left at each port class, in function mode with the block's own
+constraints, its SPEF, the clock uncertainties and 5% OCV, are what the chip's side
+of a port may use up, for example in clock skew between the chip's register and
+the block's (first-pass, ps):
+
+==================  ======  ======  ======  ======  ======  ======
+Port class          Setup   Setup   Setup   Hold    Hold    Hold
+                    SS      TT      FF      SS      TT      FF
+==================  ======  ======  ======  ======  ======  ======
+s_axis inputs       42.5    132.0   178.1   38.2    22.8    6.2
+s_axis_tready       88.3    161.8   202.6   172.2   114.1   79.4
+m_axis outputs      337.5   395.5   425.9   106.8   72.4    50.3
+m_axis_tready       37.3    159.7   218.0   57.7    32.4    15.7
+rst_n               223.9   294.7   332.1   40.0    23.6    11.8
+scan_en, scan_in    399.5   471.9   511.3   26.6    12.3    3.8
+scan_out            412.2   466.8   500.6   102.3   67.4    46.6
+==================  ======  ======  ======  ======  ======  ======
+
+The thinnest are the hold margins at FF on the scan inputs (3.8 ps) and on the
+stream inputs (6.2 ps). The chip's registers that drive these ports must not be
+clocked ahead of the mean arrival at the block's registers by more than that
+margin plus the delay of the chip's own path to the pin.
+
+Pin capacitance
+---------------
+
+The input capacitance is what the chip's drivers see, and an output's figure is
+the port wire inside the block, which a timer adds to the chip's own load on that
+pin. From the function-mode Liberty views (first-pass, fF):
+
+==============  =====  ==============  ==============  ==============
+Port group      Bits   SS              TT              FF
+==============  =====  ==============  ==============  ==============
+clk             1      17.40           17.59           17.86
+s_axis_tdata    128    0.661 to 1.244  0.689 to 1.272  0.732 to 1.314
+s_axis_tuser    7      0.662 to 0.745  0.690 to 0.773  0.733 to 0.815
+s_axis_tvalid   1      0.714           0.742           0.785
+s_axis_tlast    1      0.765           0.793           0.836
+m_axis_tready   1      1.995           2.023           2.066
+rst_n           1      0.664           0.692           0.735
+scan_en         1      1.416           1.515           1.663
+scan_in         8      0.721 to 0.774  0.749 to 0.802  0.792 to 0.845
+s_axis_tready   1      0.364           0.364           0.364
+m_axis_tdata    128    0.162 to 2.627  0.162 to 2.627  0.162 to 2.627
+m_axis_tuser    3      1.623 to 2.217  1.623 to 2.217  1.623 to 2.217
+m_axis_tvalid   1      1.374           1.374           1.374
+m_axis_tlast    1      2.263           2.263           2.263
+scan_out        8      0.223 to 0.232  0.223 to 0.232  0.223 to 0.232
+==============  =====  ==============  ==============  ==============
+
+Bits 127:112 of ``s_axis_tdata`` are not read and have no load at all.
 
 Power
 -----
 
-The IR-drop analysis takes each SRAM's power from its Liberty view, 3.0 mW each at
-the sixteen-frame workload, on top of the logic's, and holds the static drop to 3% of the supply on each rail. At the chip level the
-drops of the chip grid and of the block add up, so the chip grid must keep its own
-share of the total.
+Power at TT on the sixteen-frame workload run (2,908 ns, 204.9 nJ), from sign-off's
+power check with the activity of the final netlist (first-pass, mW):
+
+=================================================  ======
+Part                                               Power
+=================================================  ======
+standard cells, dynamic                            22.15
+SRAMs, dynamic, from their Liberty view            23.22
+leakage, cells and SRAMs                           1.08
+3.0 mW for each SRAM that the specification adds   24.00
+total, as sign-off reports it                      70.45
+=================================================  ======
+
+Of the cells' part, the clock tree takes 7.42 mW, the registers 7.88 mW and the
+logic 6.91 mW. The specification asks the IR-drop analysis to count 3 mW for each
+SRAM, and sign-off adds that to the SRAM view's own 3.03 mW, so each SRAM counts
+with about 6 mW in the total. The total is therefore the figure the grid was sized
+with. For the chip's power budget we take the Liberty-based 46.45 mW. The static
+drop inside the block was 1.46% (10.2 mV) with the supply fed on its M9 pins,
+against the 3% limit. At the chip level the drops of the chip grid
+and of the block add up, so the chip grid must keep its own share of the total.
+
+Leakage does not depend on the activity (first-pass, mW):
+
+======  =====  =================  ==============
+Corner  Total  SRAMs              Standard cells
+======  =====  =================  ==============
+SS      1.497  1.031              0.466
+TT      1.079  1.031              0.048
+FF      1.058  1.031              0.027
+======  =====  =================  ==============
+
+SS is at 100 C, TT at 25 C and FF at 0 C, so the cells leak most at SS.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views``: the GDS
-(``psc.gds``), a LEF abstract (``psc.lef``), Liberty for the slow, typical and fast
-corners (``psc_SS.lib``, ``psc_TT.lib``, ``psc_FF.lib``, each written in a session
-with only that corner loaded and with the input driving cell left out of its arcs),
-the routed netlist (``psc.v``), the SPEF (``psc.spef``; one set of extraction rules
-serves every corner) and the function-mode SDC as the block reads it after its clock
-tree (``psc.sdc``). The shift-mode constraints are ``constraints/shift.sdc``. The SRAM
-timing rests on the kit's typical-only view with a 10% derate, so figures that depend
-on it are estimates.
+``make views`` writes the hand-off views under ``build/views`` from the final
+database, each mode and corner in an openroad session of its own:
+
+====================================  ==================================================
+File                                  Content
+====================================  ==================================================
+psc.gds                               the layout
+psc.lef                               the abstract, committed as views/psc.lef
+psc_func_SS.lib, _TT, _FF             timing models of function mode, committed
+psc_shift_SS.lib, _TT, _FF            timing models of shift mode, committed
+psc.v                                 the routed netlist
+psc.spef                              the extracted parasitics (one set of extraction
+                                      rules serves every corner)
+psc_func.sdc, psc_shift.sdc           the constraints of each mode as the block reads
+                                      them after its clock tree
+====================================  ==================================================
+
+Sign-off holds the committed abstract and Liberty views equal to the ones just
+built. The SDC files stand alone. Their port delays hang on the clock pin of one
+register near the mean clock arrival at all three corners (``-reference_pin``),
+which is how the block's port budgets follow its tree.
+
+The Liberty views are nominal. They are written without the input driving cell,
+which write_timing_model would otherwise count into every arc, and their delays
+and checks carry neither the 5% OCV nor the clock uncertainty, so the chip applies
+its own. Setup and hold at each input are single values, and each output has one
+table of its latest clock-to-output delay against load. A hold check at the chip
+against a block output therefore reads the latest path, not the earliest, and is
+optimistic. Flat timing with the netlist, the SPEF and the SDC covers it.
+
+``make compare-views`` reads the views back against the database (run
+views-first-pass). On first-pass every setup, hold and clock-tree arc matched the
+block's own nominal timing at its corner to 0.01 ps, and every clock-to-output arc
+to within 1.51 ps, the view reading faster because a top takes the port wire as a
+lumped load.
+
+Estimates
+---------
+
+These figures rest on models that are not signed-off views, or on a sample:
+
+* The SRAM has a typical-only timing view, and sign-off times it at every corner
+  with a 10% derate. Every path into or out of an SRAM is an estimate, and so are
+  the SRAM power and leakage above, which the same view gives at every corner.
+* Power comes from a workload run without cell delays, so glitch power is left out,
+  and the IR drop rests on that power.
+* DRC was judged on the 65 of the die's 322 windows that sign-off drew for the run,
+  with the SRAMs taken as their LEF pins.

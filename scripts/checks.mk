@@ -7,7 +7,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_CORES) -exit
 # Tool notes go to the log only.
 CHECK_QUIET = grep -v '^\[\(INFO\|WARNING\)'
 
-.PHONY: onecycle-paths slvt-share scan-shift clock-report compare-views
+.PHONY: onecycle-paths slvt-share scan-shift clock-report compare-views integration-figures
 
 # One-cycle paths, setup and hold at SS, TT and FF, one session a corner.
 # SPEF names the parasitics (one set of rules serves every corner).
@@ -64,3 +64,16 @@ compare-views:
 	    $(COMPARE_OPENROAD) 2>&1 | tee $(VIEW_DIR)/compare/$${session//:/_}.log | $(CHECK_QUIET) || status=1; \
 	  echo; \
 	done; exit $$status; } | tee $(VIEW_DIR)/compare.txt
+
+# Figures of the integration notes at SS, TT and FF, from the final database,
+# its SPEF, the hand-off views and the sign-off reports
+FIGURES_DIR = build/integration
+integration-figures:
+	@mkdir -p $(FIGURES_DIR)
+	@set -o pipefail; { status=0; \
+	for corner in SS TT FF; do \
+	  FIGURES_CORNER=$$corner FIGURES_DB=$(or $(DB),build/psc/final.odb) FIGURES_SPEF=$(or $(SPEF),$(VIEW_DIR)/psc.spef) \
+	  FIGURES_VIEWS=$(VIEW_DIR) FIGURES_SIGNOFF=$(or $(SIGNOFF_DIR),build/signoff/psc) \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl 2>&1 \
+	    | tee $(FIGURES_DIR)/$$corner.log | $(CHECK_QUIET) || status=1; \
+	done; exit $$status; } | tee $(FIGURES_DIR)/figures.txt

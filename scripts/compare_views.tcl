@@ -81,7 +81,8 @@ proc expected_side {name} {
 
 # Boxes of a pin as {layer xmin ymin xmax ymax} in um, sorted
 proc um {value} {
-    return [format %.3f [expr {$value / 1000.0}]]
+    set per_um [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    return [format %.3f [expr {double($value) / $per_um}]]
 }
 proc pin_boxes {pins} {
     set boxes {}
@@ -487,8 +488,12 @@ foreach key [lsort [dict keys $rows]] {
         [format "%.1f to %.1f" [tcl::mathfunc::min {*}$view_values] [tcl::mathfunc::max {*}$view_values]]}]
     set block_range [expr {"" in $block_values ? "missing" :
         [format "%.1f to %.1f" [tcl::mathfunc::min {*}$block_values] [tcl::mathfunc::max {*}$block_values]]}]
-    puts [format "%-14s %-18s %5d  %-19s %-19s %9s" $group $arc [llength $entries] $view_range $block_range \
-        [expr {$worst >= 1e9 ? "missing" : [format %.2f $worst]}]]
+    if {$worst >= 1e9} {
+        set worst missing
+    } else {
+        set worst [format %.2f $worst]
+    }
+    puts [format "%-14s %-18s %5d  %-19s %-19s %9s" $group $arc [llength $entries] $view_range $block_range $worst]
 }
 foreach mismatch [lrange $mismatches 0 19] {
     puts "  $mismatch"

@@ -102,10 +102,12 @@ on the placed database and the floorplan check. Other targets:
 | make four-state | a four-state Icarus run from an all-X start |
 | make cases | regenerates tests/cases from the reference model |
 | make synth, floorplan, place, cts, grt, route, eco, finish | the flow stages, each saved under build/psc and run again only when the content of its inputs changes |
-| make signoff | the flow to GDS, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`); `RECORD=1` also writes runs/signoff.csv |
+| make signoff | the flow to GDS and the hand-off views, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`); `RECORD=1` also writes runs/signoff.csv, and `RELEASE=1` applies the release bars (`--release`) |
 | make own-checks | the own checks alone, on build/psc/final.odb |
 | make views | the hand-off views under build/views: GDS, LEF abstract, Liberty of both modes at SS, TT and FF (one mode and corner a session), netlist, SPEF and the SDC of both modes |
 | make compare-views | the hand-off views read back against the final database: the abstract against the outline and pins, both SDCs alone, each Liberty view against the block's own timing at its corner (about 10 min) |
+| make update-views | copies the built abstract and Liberty views into views/, which sign-off holds equal to the built ones |
+| make integration-figures | the figures of doc/integration.rst at SS, TT and FF, from the final database, the views and the sign-off reports |
 | make images | the final layout picture and the global-route congestion map |
 
 Tools
