@@ -25,4 +25,6 @@ The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
 The first-pass folder holds that run's sign-off verdict, ECO log, one-cycle and
 clock reports, worst paths and pictures; runs/signoff.csv holds its recorded
-sign-off figures, against which later sign-off runs are compared.
+sign-off figures, against which later sign-off runs are compared. The record
+views-first-pass.rst reads the hand-off views of the first-pass database back
+against it.
