@@ -41,7 +41,8 @@ signoff-quick:
 # that sign-off compares the committed ones with them.
 # RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 applies
 # the release bars, under which no pending item may stand.
-signoff: finish views
+signoff: finish
+	$(MAKE) --no-print-directory -j 5 views
 	@mkdir -p build/checks; status=0; \
 	scripts/own_checks.sh > build/checks/own_checks.txt 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/psc.toml -j 10 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \

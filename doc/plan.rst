@@ -261,12 +261,15 @@ The window for each W is derived under Throughput.
 Lanes
 ~~~~~
 
-Each lane takes its operands for one step (the 15 frame samples of its site and the
-3x3 reference neighbourhood) into operand flops, then computes the fallback, the
+Each lane takes its operands for one step (the 15 frame samples of its site, the
+3x3 reference neighbourhood and the site's centre colour) into operand flops, then computes the fallback, the
 agreement count and weight, the composite and the blend over seven pipeline stages:
 fallback and composite, threshold, bounds, compare and count, weight, blend products
 and blend sum. Products cross stage boundaries in carry-save form, because a 26-bit
-carry-propagate add alone takes about 420 ps at the slow corner.
+carry-propagate add alone takes about 420 ps at the slow corner. The lane control
+decodes the centre colour from the row parity and the strip's colour bits as the
+step is taken, and each lane keeps its own copy, so the colour select of the
+composite starts at a flop beside the lane.
 In four-frame mode a lane step is one cycle. In sixteen-frame mode a lane keeps its
 operands for four cycles and produces the four output pixels of its site, one a cycle,
 choosing group ``g`` for each. The lanes advance together, and their clock gate closes
@@ -749,10 +752,12 @@ disabled while ``scan_en`` is high.
 Freeze
 ------
 
-The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit caa75f9
-(``WINDOW_DEPTH`` = 6), which every run from w6-place on has built. Any later change
-to it needs a reason from a report, a review finding or a failing test, named in its
-commit.
+The RTL is frozen. The frozen RTL is the content of ``rtl/`` at commit 4bc3d37
+(``WINDOW_DEPTH`` = 6), which run closure built. It differs from the first freeze at
+caa75f9, which the runs from w6-place to first-pass built, only in the lanes' colour
+registers (Lanes): the composite select was the setup limit of first-pass. Any later
+change needs a reason from a report, a review finding or a failing test, named in
+its commit.
 
 The outline is frozen with it. At 46% utilisation and 1.6 tall to 1 wide (Floorplan):
 

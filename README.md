@@ -14,62 +14,74 @@ macro with eight fakeram_256x64 SRAMs, clocked at 941 ps at the slow corner.
 Status
 ------
 
-The block is signed off at its targets on one full rebuild. A clean clone with an
-empty build folder was built stage by stage as the commits landed (through global
-routing at f78286d with the grid of e1e7d8e, detailed routing at e1e7d8e), then
-brought to commit 9e80447, where `make signoff RECORD=1` found the earlier stages
-unchanged by content, ran the ECO, the GDS and the sign-off command, and ended with
-`SIGNOFF PASS psc: 27 passed`, all seven own checks passing beside it (run
-first-pass, runs/first-pass.rst). Nothing stands in signoff/pending. The RTL and the
-outline are frozen (below). The figures below come from that run unless the run
-column names another; commits after 9e80447 change documents only.
+The block is signed off at its targets and at its guard band on one clean rebuild.
+`make signoff RECORD=1` ran once, with nothing else on the command line, at commit
+4bc3d37 in the repository's own checkout beside the lock folder, with an empty build
+folder, and ended with `SIGNOFF PASS psc: 28 passed`, the lock compared, and all
+seven own checks passing beside it, in 2 h 24 min (run closure, runs/closure.rst).
+Its figures are recorded in runs/signoff.csv. Nothing stands in signoff/pending.
+The figures below come from that run unless the run column names another.
+
+Release 1.0 is not yet signed off: its run, `make signoff RELEASE=1` from a clean
+checkout with the hand-off views, the faults and the record compared, has not been
+made at this commit.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 runs pass | signoff bench, first-pass and CI | met |
-| Gate-level runs | every run passes on both netlists | 24 of 24 (synthesised and final netlist) | signoff gatesim, first-pass | met |
-| Equivalence | RTL, synthesised and final netlists agree | pass (scan_en held at 0) | signoff equiv and rtl, first-pass | met |
-| Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | signoff bench, workload run | met |
-| Rate at W = 6 and W = 12 | at least 1.9 | 1.985 and 1.985 | make pixel-rate, first-pass | met |
-| Four-frame rate | stated by the design | 0.80 pixels a cycle at W = 6 | signoff bench | stated in doc/plan.rst |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, first-pass and CI | met |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | signoff mutants, first-pass and CI | met, one survivor listed |
-| Setup, both modes, SS/TT/FF | slack at least 0 at 941 ps | +6.9 ps (function mode, SS) | signoff slack, first-pass | met, thin |
-| Hold, both modes, SS/TT/FF | slack at least 0 | +3.8 ps (FF, scan_in[7]) | signoff slack, first-pass | met, thin |
-| SRAM to window file, one cycle | no exception, slack at least 0 | +217.3 ps SS setup, +181.7 ps FF hold | onecycle-paths, first-pass | met |
-| Window read to lane, one cycle | no exception, slack at least 0 | +179.0 ps SS setup, +46.6 ps FF hold | onecycle-paths, first-pass | met |
-| Port budgets | 612 ps in, 400 ps out, from the mean clock arrival | timed in both modes, port registers within 36 ps of the mean | signoff slack and clocks, first-pass | met |
-| Slew, capacitance | Liberty limits | 0 pins over | signoff electrical, first-pass | met |
-| SLVT share | at most 28% of cells | 0.36% | slvt-share, first-pass | met |
-| Utilisation, outline | 46% at sizing, 1.6 tall to 1 wide | 46.1% at sizing, 47.3% routed, 139.05 x 222.48 um | check-floorplan, first-pass | met, outline frozen |
-| Scan | full scan, eight chains | 7,916 flops in chains of 989 and 990; shift of a random pattern on the routed netlist passes | scan-shift, first-pass | met |
-| Clock tree | SRAMs and flops at one insertion delay | SRAMs 21.5 ps ahead of the flops at SS, 18.1 ps at FF; 92 ps of skew | clock-report and signoff clocks, first-pass | met |
-| Static IR drop | at most 3% a rail | 1.46% (10.2 mV) | signoff ir, first-pass | met |
-| Power | reported | 70.5 mW at TT on the sixteen-frame run | signoff power, first-pass | reported |
-| Routing, DRC, LVS | clean | 0 router violations, DRC clean in the 65 windows drawn, LVS pass | signoff routing, drc, lvs, first-pass | met |
+| Bench on the RTL | every run passes | 12 of 12 runs pass | signoff bench, closure and CI | met |
+| Gate-level runs | every run passes on both netlists | 24 of 24 (synthesised and final netlist) | signoff gatesim, closure | met |
+| Equivalence | RTL, synthesised and final netlists agree | pass (scan_en held at 0) | signoff equiv and rtl, closure | met |
+| Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | signoff bench, workload run, closure | met |
+| Rate at W = 6 and W = 12 | at least 1.9 | 1.985 and 1.985 | make pixel-rate, closure | met |
+| Four-frame rate | stated by the design | 0.80 pixels a cycle at W = 6 | signoff bench, closure | stated in doc/plan.rst |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, closure and CI | met |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | signoff mutants, closure and CI | met, one survivor listed |
+| Setup, both modes, SS/TT/FF | slack at least 0 at 941 ps; guard band 10 ps | +40.2 ps (function mode, SS, s_axis_tdata[110]) | signoff slack and goals, closure | met with the guard band |
+| Hold, both modes, SS/TT/FF | slack at least 0; guard band 8 ps | +12.0 ps (FF) | signoff slack and goals, closure | met with the guard band |
+| Flow against sign-off | within a few ps, or more pessimistic | within 1.6 ps where both time a path | runs/closure.rst | met |
+| SRAM to window file, one cycle | no exception, slack at least 0 | +237.9 ps SS setup, +181.1 ps FF hold | onecycle-paths, closure | met |
+| Window read to lane, one cycle | no exception, slack at least 0 | +220.9 ps SS setup, +34.3 ps FF hold | onecycle-paths, closure | met |
+| Port budgets | 612 ps in, 400 ps out, from the mean clock arrival | timed in both modes; port registers within 38 ps of the mean | signoff slack and clocks, closure | met |
+| Slew, capacitance | Liberty limits | 0 pins over | signoff electrical, closure | met |
+| SLVT share | at most 28% of cells | 0.35% | slvt-share, closure | met |
+| Utilisation, outline | 46% at sizing; at most 30,936 um2, 1.59 to 1.61 tall to wide | 47.4% routed; 30,936 um2, 1.60 | check-floorplan and signoff goals, closure | met, outline frozen |
+| Scan | full scan, eight chains | 7,917 registers, chains of 989 and 990; shift of a random pattern on the routed netlist passes | scan-shift, closure | met |
+| Clock tree | SRAMs and flops at one insertion delay | SRAMs 22.1 ps ahead of the flops at SS, 17.1 ps at FF; 84 ps of skew | clock-report and signoff clocks, closure | met |
+| Static IR drop | at most 3% a rail | 1.46% (10.2 mV) | signoff ir, closure | met |
+| Power | reported | 70.4 mW at TT on the sixteen-frame run | signoff power, closure | reported |
+| Routing, DRC, LVS | clean | 0 router violations; DRC clean on the windows of three draws; LVS pass | signoff routing, drc, lvs, closure | met on the windows drawn |
+
+Thread counts are pinned in flow/flow.mk: 8 for every stage but detailed routing,
+which takes 12, and 2 for each view session; the sign-off command runs at `-j 10`.
+A run at other counts can place and route differently.
 
 Weaknesses, each listed and none hidden:
 
-- Setup (+6.9 ps) and hold (+3.8 ps) are met with little margin. The ECO's own
-  timing still reads -2.3 ps of hold on the scan_in[7] path, where sign-off reads
-  +3.8 ps.
+- The hold figure at FF sits on the ECO's 12 ps margin at many endpoints, 4 ps
+  over the guard band. The chip's own flat timing has not been run.
 - The SRAM has a typical-only timing view; sign-off times it with a 10% derate, so
-  every path through it is an estimate.
+  every path through it, and the SRAM's power, are estimates.
 - One mutant survives (bank 3 chip enable stuck at 1), which changes only idle SRAM
   reads; no function-mode input can show it.
-- DRC was judged on the 65 of 322 windows that the command drew for this run.
-- The port nets of the scan buffers get their names in the ECO stage, after the
-  stage that adds the buffers; a netlist written between the two is wrong.
-- A full rebuild takes about 3 h 20 min, most of it detailed routing, so CI stops at
-  placement.
+- DRC was judged on sampled windows only (run closure gives the three draws).
+- A full rebuild takes about 2 h 24 min, most of it detailed routing, so CI stops
+  at placement.
+- The sign-off command adds the specification's 3 mW a SRAM (power.macro_mw) to
+  what the SRAM's Liberty view already gives (about 3 mW each on this workload), so
+  the power figure counts the SRAMs about twice: 48.3 of the 70.4 mW are macro
+  power in run closure, and about 46 mW would remain with the views alone.
+- The locked limit `cells = 100000` stands against the 50,000 placed cells that the
+  requirements plan; no check fails (48,808 logic cells).
 
 RTL freeze
 ----------
 
-The RTL is frozen at the content of rtl/ of commit caa75f9 (W = 6), and the outline
+The RTL is frozen at the content of rtl/ of commit 4bc3d37 (W = 6), and the outline
 with it: die (0, 0) to (139.05, 222.48) um, core (2.16, 2.16) to (136.89, 220.32)
 um, which 46% utilisation gives at 1.6 tall to 1 wide (doc/plan.rst, Floorplan and
-Freeze). A later RTL change needs a reason from a report, a review finding or a
+Freeze). The one change since the first freeze at caa75f9 gives each lane its own
+centre colour registers, for the setup limit of run first-pass, and is named in its
+commit. A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
 
 Documents
