@@ -22,10 +22,14 @@ the kit's typical-only view with a 10% derate.
 | first-pass | W = 6, frozen RTL, new grid, clean clone, commit 9e80447 | GDS and whole sign-off: SIGNOFF PASS, own checks pass | +6.9 sign-off (flow: -5.3 routed, +6.9 after ECO) | 0 | +3.8 sign-off | 0 (16.8%) | 0 router violations, sign-off drc pass | 8,131 cells (sign-off) | 47.3% | first-pass.rst |
 | closure-probe | first-pass databases, one difference at a time | timing sessions only | n/a | n/a | flow -2.3 against sign-off +3.8, explained | n/a | n/a | n/a | n/a | closure-probe.rst |
 | closure | W = 6, lanes' own colour registers, guard band, commit 4bc3d37, one `make signoff RECORD=1` | GDS and whole sign-off: SIGNOFF PASS with the lock compared, own checks pass | +40.2 sign-off (flow +38.6) | 0 | +12.0 sign-off (flow +12.0) | 0 (18.9%) | 0 router violations after 5 passes; sign-off drc pass on 195 windows in three draws | 8,164 cells (sign-off) | 47.4% | closure.rst |
+| views-first-pass | hand-off views of the first-pass database | views and their comparison | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-first-pass.rst |
+| views-closure | hand-off views of the closure database, committed in views/ | views, comparison and rebuilt check | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-closure.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
 The first-pass folder holds that run's sign-off verdict, ECO log, one-cycle and
 clock reports, worst paths and pictures, as the closure folder does for run closure;
 runs/signoff.csv holds the recorded sign-off figures of run closure, against which
-later sign-off runs are compared.
+later sign-off runs are compared. The records views-first-pass.rst and
+views-closure.rst read the hand-off views of those two databases back against
+them.
