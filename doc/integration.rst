@@ -6,8 +6,8 @@ fakeram_256x64 SRAMs inside. This note gives what the chip team needs to place i
 power it, clock it and close timing around it. The ports and their behaviour are in
 the interface document, and the derivations behind the numbers are in the plan.
 
-Every measured figure below comes from run first-pass, the routed database that
-the committed views were written from, and is marked (first-pass). The figures are
+Every measured figure below comes from run closure, the routed database that
+the committed views were written from, and is marked (closure). The figures are
 printed by ``make integration-figures`` (``scripts/integration_figures.tcl``) from
 the final database, its SPEF, the hand-off views and the sign-off reports, so they
 can be written again for a new layout.
@@ -33,7 +33,7 @@ Power grid and routing over the macro
 
 The block's supply pins are its own M9 straps, which run from y = 2.151 um to
 y = 220.329 um in the macro's frame. Each net repeats at a 21.6 um pitch, and a VSS
-strap runs 1.6 um to the left of each VDD strap (first-pass):
+strap runs 1.6 um to the left of each VDD strap (closure):
 
 =====  =============================================================
 Net    Left edge of each 1.6 um strap (um, macro frame)
@@ -52,7 +52,7 @@ carry the current inside.
 
 The abstract obstructs every layer from M1 to M9 over the whole outline apart
 from a 2.14 um strip along the south edge, which holds no shape of the block
-(first-pass). Nothing of the chip may therefore route over the macro, and the
+(closure). Nothing of the chip may therefore route over the macro, and the
 chip's M9 straps may cross it only on the pins above. The specification keeps M8
 and M9 for power, so no chip signal needs them.
 
@@ -69,37 +69,37 @@ the pin, without derate, which is what a tree builder reads:
 Corner  Views, min to max     Sign-off mean at the  Sign-off min to max at the
         from the pin (ps)     flops (ps)            flops (ps)
 ======  ====================  ====================  ==============================
-SS      278.0 to 384.6        400.4                 351.0 to 443.0
-TT      214.3 to 291.3        289.5                 255.1 to 321.9
-FF      175.2 to 237.5        228.7                 200.5 to 255.4
+SS      278.5 to 377.0        396.5                 348.2 to 432.2
+TT      210.7 to 284.7        287.0                 249.9 to 313.9
+FF      171.4 to 231.6        226.6                 196.0 to 249.1
 ======  ====================  ====================  ==============================
 
-All figures are from first-pass. The sign-off columns include the BUFx2 that the
-block's constraints put on the clock pin, which with the pin's 17.4 fF takes 70.4 ps
-to the first clock buffer at SS (49.2 ps at TT, 38.8 ps at FF), and take each
+All figures are from run closure. The sign-off columns include the BUFx2 that the
+block's constraints put on the clock pin, which with the pin's 16.1 fF takes 64.7 ps
+to the first clock buffer at SS (45.0 ps at TT, 35.2 ps at FF), and take each
 register midway between its early and late arrival under 5% OCV. The SRAM clock
-pins sit 21.4 ps (SS) and 18.1 ps (FF) ahead of the flops' mean, and the skew over
-all flops is 92.1 ps.
+pins sit 22.1 ps (SS) and 17.1 ps (FF) ahead of the flops' mean, and the skew over
+all flops is 84.1 ps.
 
 The port budgets count from the mean arrival, so the registers on port paths must
 sit close to it. Their spread and their largest distance from the mean by port
-class (first-pass, ps):
+class (closure, ps):
 
 ==================  =========  ================  ================  ================
 Port class          Registers  SS spread, off    TT spread, off    FF spread, off
                                mean              mean              mean
 ==================  =========  ================  ================  ================
-s_axis inputs       121        36.3, 25.5        32.2, 21.1        30.4, 18.9
-s_axis_tready       1          0, 5.3            0, 0.6            0, 2.2
-m_axis outputs      89         7.0, 17.0         7.8, 12.9         8.8, 11.1
-m_axis_tready       178        7.3, 17.3         7.9, 13.1         9.0, 11.3
-rst_n               1          0, 18.2           0, 11.1           0, 6.9
-scan_en, scan_in    8          53.4, 35.7        35.9, 25.2        25.4, 19.0
-scan_out            8          30.6, 17.8        23.2, 14.5        19.7, 12.7
+s_axis inputs       121        38.5, 25.6        32.4, 20.7        29.8, 18.1
+s_axis_tready       1          0, 14.3           0, 8.2            0, 4.7
+m_axis outputs      89         5.4, 16.5         5.7, 14.1         6.4, 12.9
+m_axis_tready       178        5.5, 16.6         5.7, 14.2         6.5, 13.0
+rst_n               1          0, 20.5           0, 13.2           0, 8.7
+scan_en, scan_in    8          65.9, 38.3        48.1, 27.5        37.9, 21.1
+scan_out            8          31.3, 18.4        23.1, 13.6        18.7, 11.1
 ==================  =========  ================  ================  ================
 
 Sign-off allows 5% of the period (47.05 ps) off the mean, and the largest is the
-scan input class at 35.7 ps (SS).
+scan input class at 38.3 ps (SS).
 
 Reset and mode changes
 ----------------------
@@ -129,7 +129,7 @@ There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 location across eighths of the core. The scan flops are SDFHx1, which has only a
 QN output, so every flop on a chain inverts. We traced the chains on the final
 netlist and found no inverter or other cell between the flops, only buffers
-(first-pass):
+(closure):
 
 =============  ===============  =====  ==========  ======================
 Input          Output           Flops  Inversions  scan_out after N shifts
@@ -138,9 +138,9 @@ scan_in[0]     scan_out[0]      989    989         inverted
 scan_in[1]     scan_out[1]      990    990         true
 scan_in[2]     scan_out[2]      989    989         inverted
 scan_in[3]     scan_out[3]      990    990         true
-scan_in[4]     scan_out[4]      989    989         inverted
-scan_in[5]     scan_out[5]      990    990         true
-scan_in[6]     scan_out[6]      989    989         inverted
+scan_in[4]     scan_out[4]      990    990         true
+scan_in[5]     scan_out[5]      989    989         inverted
+scan_in[6]     scan_out[6]      990    990         true
 scan_in[7]     scan_out[7]      990    990         true
 =============  ===============  =====  ==========  ======================
 
@@ -148,7 +148,9 @@ So a bit shifted into ``scan_in[0]`` comes out of ``scan_out[0]`` 989 clocks
 later and inverted, and a bit shifted into ``scan_in[1]`` comes out 990 clocks
 later as it went in. The k-th flop of a chain stores the bit that entered k clocks
 earlier, inverted k - 1 times, which the pattern generator must take into account.
-The 7,916 scan flops are all SDFHx1 (7,886 LVT and 30 RVT).
+The chain lengths follow the stitching by location, so they can change from one
+layout to the next. The 7,917 scan flops are all SDFHx1 (7,801 LVT, 115 RVT and
+one SLVT).
 
 Timing budgets
 --------------
@@ -172,50 +174,50 @@ Each input is assumed to be driven by a BUFx2_ASAP7_75t_R and each output to dri
 block. The margins left at each port class, in function mode with the block's own
 constraints, its SPEF, the clock uncertainties and 5% OCV, are what the chip's side
 of a port may use up, for example in clock skew between the chip's register and
-the block's (first-pass, ps):
+the block's (closure, ps):
 
 ==================  ======  ======  ======  ======  ======  ======
 Port class          Setup   Setup   Setup   Hold    Hold    Hold
                     SS      TT      FF      SS      TT      FF
 ==================  ======  ======  ======  ======  ======  ======
-s_axis inputs       42.5    132.0   178.1   38.2    22.8    6.2
-s_axis_tready       88.3    161.8   202.6   172.2   114.1   79.4
-m_axis outputs      337.5   395.5   425.9   106.8   72.4    50.3
-m_axis_tready       37.3    159.7   218.0   57.7    32.4    15.7
-rst_n               223.9   294.7   332.1   40.0    23.6    11.8
-scan_en, scan_in    399.5   471.9   511.3   26.6    12.3    3.8
-scan_out            412.2   466.8   500.6   102.3   67.4    46.6
+s_axis inputs       40.2    129.5   176.0   54.0    32.2    16.1
+s_axis_tready       100.0   168.1   204.8   157.2   106.4   75.4
+m_axis outputs      318.7   381.1   414.9   105.6   73.7    52.6
+m_axis_tready       56.5    173.0   232.3   59.3    34.4    17.7
+rst_n               227.2   296.2   333.3   40.8    23.5    12.2
+scan_en, scan_in    346.5   440.8   490.3   76.8    53.5    34.5
+scan_out            437.2   501.6   531.6   99.8    66.5    45.9
 ==================  ======  ======  ======  ======  ======  ======
 
-The thinnest are the hold margins at FF on the scan inputs (3.8 ps) and on the
-stream inputs (6.2 ps). The chip's registers that drive these ports must not be
-clocked ahead of the mean arrival at the block's registers by more than that
-margin plus the delay of the chip's own path to the pin.
+The thinnest are the hold margins at FF on ``rst_n`` (12.2 ps) and on the stream
+inputs (16.1 ps). The chip's registers that drive these ports must not be clocked
+ahead of the mean arrival at the block's registers by more than that margin plus
+the delay of the chip's own path to the pin.
 
 Pin capacitance
 ---------------
 
 The input capacitance is what the chip's drivers see, and an output's figure is
 the port wire inside the block, which a timer adds to the chip's own load on that
-pin. From the function-mode Liberty views (first-pass, fF):
+pin. From the function-mode Liberty views (closure, fF):
 
 ==============  =====  ==============  ==============  ==============
 Port group      Bits   SS              TT              FF
 ==============  =====  ==============  ==============  ==============
-clk             1      17.40           17.59           17.86
-s_axis_tdata    128    0.661 to 1.244  0.689 to 1.272  0.732 to 1.314
-s_axis_tuser    7      0.662 to 0.745  0.690 to 0.773  0.733 to 0.815
-s_axis_tvalid   1      0.714           0.742           0.785
-s_axis_tlast    1      0.765           0.793           0.836
-m_axis_tready   1      1.995           2.023           2.066
-rst_n           1      0.664           0.692           0.735
-scan_en         1      1.416           1.515           1.663
-scan_in         8      0.721 to 0.774  0.749 to 0.802  0.792 to 0.845
-s_axis_tready   1      0.364           0.364           0.364
-m_axis_tdata    128    0.162 to 2.627  0.162 to 2.627  0.162 to 2.627
-m_axis_tuser    3      1.623 to 2.217  1.623 to 2.217  1.623 to 2.217
-m_axis_tvalid   1      1.374           1.374           1.374
-m_axis_tlast    1      2.263           2.263           2.263
+clk             1      16.06           16.24           16.52
+s_axis_tdata    128    0.665 to 1.130  0.693 to 1.158  0.736 to 1.201
+s_axis_tuser    7      0.664 to 1.069  0.692 to 1.097  0.735 to 1.140
+s_axis_tvalid   1      1.108           1.136           1.179
+s_axis_tlast    1      0.664           0.692           0.735
+m_axis_tready   1      3.129           3.159           3.205
+rst_n           1      0.728           0.756           0.798
+scan_en         1      1.391           1.489           1.638
+scan_in         8      0.721 to 0.776  0.749 to 0.804  0.792 to 0.847
+s_axis_tready   1      0.460           0.460           0.460
+m_axis_tdata    128    0.154 to 3.038  0.154 to 3.038  0.154 to 3.038
+m_axis_tuser    3      0.491 to 1.822  0.491 to 1.822  0.491 to 1.822
+m_axis_tvalid   1      0.262           0.262           0.262
+m_axis_tlast    1      2.675           2.675           2.675
 scan_out        8      0.223 to 0.232  0.223 to 0.232  0.223 to 0.232
 ==============  =====  ==============  ==============  ==============
 
@@ -224,35 +226,35 @@ Bits 127:112 of ``s_axis_tdata`` are not read and have no load at all.
 Power
 -----
 
-Power at TT on the sixteen-frame workload run (2,908 ns, 204.9 nJ), from sign-off's
-power check with the activity of the final netlist (first-pass, mW):
+Power at TT on the sixteen-frame workload run (2,908 ns, 204.6 nJ), from sign-off's
+power check with the activity of the final netlist (closure, mW):
 
 =================================================  ======
 Part                                               Power
 =================================================  ======
-standard cells, dynamic                            22.15
+standard cells, dynamic                            22.05
 SRAMs, dynamic, from their Liberty view            23.22
 leakage, cells and SRAMs                           1.08
 3.0 mW for each SRAM that the specification adds   24.00
-total, as sign-off reports it                      70.45
+total, as sign-off reports it                      70.36
 =================================================  ======
 
-Of the cells' part, the clock tree takes 7.42 mW, the registers 7.88 mW and the
-logic 6.91 mW. The specification asks the IR-drop analysis to count 3 mW for each
+Of the cells' part, the clock tree takes 7.30 mW, the registers 7.87 mW and the
+logic 6.92 mW. The specification asks the IR-drop analysis to count 3 mW for each
 SRAM, and sign-off adds that to the SRAM view's own 3.03 mW, so each SRAM counts
 with about 6 mW in the total. The total is therefore the figure the grid was sized
-with. For the chip's power budget we take the Liberty-based 46.45 mW. The static
+with. For the chip's power budget we take the Liberty-based 46.36 mW. The static
 drop inside the block was 1.46% (10.2 mV) with the supply fed on its M9 pins,
 against the 3% limit. At the chip level the drops of the chip grid
 and of the block add up, so the chip grid must keep its own share of the total.
 
-Leakage does not depend on the activity (first-pass, mW):
+Leakage does not depend on the activity (closure, mW):
 
 ======  =====  =================  ==============
 Corner  Total  SRAMs              Standard cells
 ======  =====  =================  ==============
-SS      1.497  1.031              0.466
-TT      1.079  1.031              0.048
+SS      1.489  1.031              0.458
+TT      1.078  1.031              0.047
 FF      1.058  1.031              0.027
 ======  =====  =================  ==============
 
@@ -292,10 +294,10 @@ against a block output therefore reads the latest path, not the earliest, and is
 optimistic. Flat timing with the netlist, the SPEF and the SDC covers it.
 
 ``make compare-views`` reads the views back against the database (run
-views-first-pass). On first-pass every setup, hold and clock-tree arc matched the
-block's own nominal timing at its corner to 0.01 ps, and every clock-to-output arc
-to within 1.51 ps, the view reading faster because a top takes the port wire as a
-lumped load.
+views-closure). On the closure database every setup, hold and clock-tree arc matched
+the block's own nominal timing at its corner to 0.01 ps, and every clock-to-output
+arc to within 1.24 ps (``m_axis_tuser`` at SS), the view reading faster because a
+top takes the port wire as a lumped load.
 
 Estimates
 ---------
@@ -307,5 +309,5 @@ These figures rest on models that are not signed-off views, or on a sample:
   the SRAM power and leakage above, which the same view gives at every corner.
 * Power comes from a workload run without cell delays, so glitch power is left out,
   and the IR drop rests on that power.
-* DRC was judged on the 65 of the die's 322 windows that sign-off drew for the run,
-  with the SRAMs taken as their LEF pins.
+* DRC was judged on sampled windows, with the SRAMs taken as their LEF pins: 195 of
+  the die's 322 windows in the three draws of run closure.
