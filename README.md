@@ -103,9 +103,11 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's self-checks, `signoff run signoff/psc.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early`
-on the placed database and the floorplan check. Other targets:
+It runs the model's self-checks, then `signoff run signoff/psc.toml --only
+lock,design,bench,coverage,mutants` beside the flow through placement, `signoff run
+--early` on the placed database and the floorplan check. A fresh clone of b1f85e8
+ran `.ci/run` with an empty HOME to rc 0 in 1,173 s (19.6 min), beside the
+placement of the release run. Other targets:
 
 | Target | What it does |
 |---|---|
