@@ -14,7 +14,8 @@ macro with eight fakeram_256x64 SRAMs, clocked at 941 ps at the slow corner.
 Status
 ------
 
-The block is signed off at its targets and at its guard band on one clean rebuild.
+Release 1.0 (commit b1f85e8) is signed off: the block meets its targets and its
+guard band on one clean rebuild, and the release run repeated it.
 `make signoff RECORD=1` ran once, with nothing else on the command line, at commit
 4bc3d37 in the repository's own checkout beside the lock folder, with an empty build
 folder, and ended with `SIGNOFF PASS psc: 28 passed`, the lock compared, and all
@@ -22,9 +23,29 @@ seven own checks passing beside it, in 2 h 24 min (run closure, runs/closure.rst
 Its figures are recorded in runs/signoff.csv. Nothing stands in signoff/pending.
 The figures below come from that run unless the run column names another.
 
-Release 1.0 is not yet signed off: its run, `make signoff RELEASE=1` from a clean
-checkout with the hand-off views, the faults and the record compared, has not been
-made at this commit.
+Release 1.0 is commit b1f85e8. `make signoff RELEASE=1` ran once there, in the
+repository's own checkout with an empty build folder and the pinned thread counts,
+and ended with `SIGNOFF PASS psc: 31 passed; not applicable: frozen, antenna,
+levels`, every own check passing beside it, in 2 h 25 min (run release-1.0,
+runs/release-1.0.rst). The lock, the rebuilt views, the faults and the record were
+judged. It rebuilt the layout of
+run closure byte for byte (the same routed and final databases), so the targets
+below hold for release 1.0 as well. Commits after b1f85e8 change documents only.
+
+What is handed over, all built by `make views` under build/views from the final
+database:
+
+| View | File | Committed |
+|---|---|---|
+| layout | psc.gds | no, built |
+| abstract | psc.lef | views/psc.lef |
+| timing models, function and shift mode, SS, TT and FF | psc_func_SS.lib and so on | views/ |
+| routed netlist | psc.v | no, built |
+| parasitics | psc.spef | no, built |
+| constraints of each mode, standing alone | psc_func.sdc, psc_shift.sdc | no, built |
+
+doc/integration.rst gives what the chip team needs to place, power, clock and time
+the macro, with the figures of run closure.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|

@@ -24,6 +24,7 @@ the kit's typical-only view with a 10% derate.
 | closure | W = 6, lanes' own colour registers, guard band, commit 4bc3d37, one `make signoff RECORD=1` | GDS and whole sign-off: SIGNOFF PASS with the lock compared, own checks pass | +40.2 sign-off (flow +38.6) | 0 | +12.0 sign-off (flow +12.0) | 0 (18.9%) | 0 router violations after 5 passes; sign-off drc pass on 195 windows in three draws | 8,164 cells (sign-off) | 47.4% | closure.rst |
 | views-first-pass | hand-off views of the first-pass database | views and their comparison | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-first-pass.rst |
 | views-closure | hand-off views of the closure database, committed in views/ | views, comparison and rebuilt check | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-closure.rst |
+| release-1.0 | release 1.0, commit b1f85e8, one `make signoff RELEASE=1` | GDS, views and whole sign-off with --release: SIGNOFF PASS, 31 passed, lock, rebuilt, faults and record judged; own checks pass | +40.2 sign-off | 0 | +12.0 sign-off | 0 (18.9%) | 0 router violations; sign-off drc pass | 8,164 cells (sign-off) | 47.4% | release-1.0.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
