@@ -10,6 +10,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: help ci signoff-quick signoff own-checks
 
