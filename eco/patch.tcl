@@ -1,0 +1,461 @@
+# Functional ECO on release 1.0's final database, up to global routing
+#
+# The edits that eco/patch.py wrote are made between the start and the end of
+# incremental global routing, so that only the nets that they touch get new
+# guides. Every cell of the start database keeps its place: new cells are
+# legalised around locked neighbours, and repair may add cells but resizes
+# none of the old ones.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PSC_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(PSC_SDC)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set eco_dir $::env(PSC_ECO_DIR)
+
+proc save {name} {
+    write_db $::eco_dir/$name.odb
+    write_sdc -no_timestamp $::eco_dir/$name.sdc
+}
+
+proc report_slack {label} {
+    foreach corner $::env(CORNERS) {
+        puts [format "%s %s: setup %.1f ps, hold %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+
+# Pins of each net, to find the nets whose connections change
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc changed_nets {before} {
+    set changed {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+proc destroy_wires {names} {
+    set count 0
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    return [expr {![regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+proc load_count {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Edits called by the generated patch
+set new_cells {}
+set new_flops {}
+set freed_nets {}
+
+proc psc_eco_cell {name master} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    lappend ::new_cells $name
+}
+
+proc psc_eco_connect {name pin net} {
+    [[[ord::get_db_block] findInst $name] findITerm $pin] connect $net
+}
+
+# A new register becomes the scan flop of its size and flavour, as the flow's
+# own scan swap does.
+proc psc_eco_flop {name master} {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+        utl::error ECO 1 "No scan flop for $name ($master)."
+    }
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+    [$inst findITerm QN] connect [odb::dbNet_create $block "${name}_qn"]
+    lappend ::new_cells $name
+    lappend ::new_flops $name
+}
+
+proc psc_eco_output_net {name pin} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create [ord::get_db_block] "${name}_[string tolower $pin]"]
+    }
+    return [$iterm getNet]
+}
+
+proc psc_eco_endpoint {name pin net} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend ::freed_nets [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Logic left without loads, back from the nets that the edits freed
+proc sweep {names} {
+    set block [ord::get_db_block]
+    set removed {}
+    while {[llength $names] > 0} {
+        set names [lassign $names name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [load_count $net] > 0} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver ne "NULL" && [is_logic $driver]} {
+            set live 0
+            set inputs {}
+            foreach iterm [$driver getITerms] {
+                set pin_net [$iterm getNet]
+                if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[$iterm isOutputSignal] && [load_count $pin_net] > 0} {
+                    set live 1
+                }
+                if {[$iterm isInputSignal]} {
+                    lappend inputs [$pin_net getName]
+                }
+            }
+            if {$live} {
+                continue
+            }
+            lappend removed [$driver getName]
+            odb::dbInst_destroy $driver
+            lappend names {*}$inputs
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    return $removed
+}
+
+# Placement seeds: each new cell at the mean of the placed cells on its nets
+proc seed_locations {names} {
+    set block [ord::get_db_block]
+    set placed [dict create]
+    for {set pass 0} {$pass < 30} {incr pass} {
+        foreach name $names {
+            set inst [$block findInst $name]
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+                    continue
+                }
+                set others [$net getITerms]
+                if {[llength $others] > 40} {
+                    continue
+                }
+                foreach other $others {
+                    set peer [$other getInst]
+                    set peer_name [$peer getName]
+                    if {$peer_name eq $name} {
+                        continue
+                    }
+                    if {[dict exists $placed $peer_name]} {
+                        lassign [dict get $placed $peer_name] x y
+                    } elseif {[$peer isPlaced] && ![dict exists $::new_cell_set $peer_name]} {
+                        lassign [$peer getLocation] x y
+                    } else {
+                        continue
+                    }
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {[llength $xs] > 0} {
+                dict set placed $name [list \
+                    [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+            }
+        }
+    }
+    foreach name $names {
+        if {![dict exists $placed $name]} {
+            utl::error ECO 2 "No placement seed for $name."
+        }
+        set inst [$block findInst $name]
+        $inst setLocation {*}[dict get $placed $name]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Legalise the new cells only: every other cell is locked meanwhile
+proc place_new_cells {} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_cell_set [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+proc mark_new {names} {
+    foreach name $names {
+        dict set ::new_cell_set $name 1
+    }
+}
+
+# Scan: each new flop goes into one of the chains that pass near it, the
+# shortest of them, in front of that chain's flop nearest to it. Chains are
+# traced back from each scan flop's SI through buffers.
+proc scan_predecessor {inst} {
+    set net [[$inst findITerm SI] getNet]
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return [lindex [$net getBTerms] 0]
+        }
+        if {[string match {SDF*} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+proc scan_chains {} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match {SDF*} [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+            set previous [scan_predecessor $inst]
+            dict set next [$previous getName] $inst
+        }
+    }
+    set chains {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set members {}
+        set key "scan_in\[$chain\]"
+        while {[dict exists $next $key]} {
+            set inst [dict get $next $key]
+            lappend members $inst
+            set key [$inst getName]
+        }
+        lappend chains $members
+    }
+    return $chains
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc stitch_new_flops {flops reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+    set chains [scan_chains]
+    set lengths [lmap members $chains {llength $members}]
+    utl::info ECO 10 "Chain lengths before: $lengths"
+    foreach name [lsort $flops] {
+        set flop [$block findInst $name]
+        set candidates {}
+        set index 0
+        foreach members $chains {
+            set nearest ""
+            set nearest_distance 1e12
+            foreach member $members {
+                set d [distance $flop $member]
+                if {$d < $nearest_distance} {
+                    set nearest $member
+                    set nearest_distance $d
+                }
+            }
+            lappend candidates [list $index [lindex $lengths $index] $nearest_distance $nearest]
+            incr index
+        }
+        set near {}
+        foreach candidate $candidates {
+            if {[lindex $candidate 2] <= $reach} {
+                lappend near $candidate
+            }
+        }
+        if {[llength $near] == 0} {
+            set near [lrange [lsort -real -index 2 $candidates] 0 0]
+        }
+        lassign [lindex [lsort -integer -index 1 [lsort -real -index 2 $near]] 0] chain length d member
+        set si_net [[$member findITerm SI] getNet]
+        [$member findITerm SI] disconnect
+        [$flop findITerm SI] connect $si_net
+        [$member findITerm SI] connect [[$flop findITerm QN] getNet]
+        [$flop findITerm SE] connect [[$member findITerm SE] getNet]
+        lset lengths $chain [expr {$length + 1}]
+        set chain_members [lindex $chains $chain]
+        set position [lsearch -exact $chain_members $member]
+        lset chains $chain [linsert $chain_members $position $flop]
+        puts "ECO scan: $name into chain $chain before [$member getName], [format %.1f [expr {$d / double([$block getDbUnitsPerMicron])}]] um"
+    }
+    utl::info ECO 11 "Chain lengths after: $lengths"
+}
+
+# Clock: each new flop joins the leaf net of the nearest flop that the clock
+# port drives through buffers alone, as the new netlist clocks it from the port.
+proc clock_root {net} {
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+            return gated
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+proc clock_new_flops {flops} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach inst [$block getInsts] {
+        if {[string match {SDF*} [[$inst getMaster] getName]] && ![dict exists $::new_cell_set [$inst getName]]} {
+            lappend sinks $inst
+        }
+    }
+    set roots [dict create]
+    foreach name $flops {
+        set flop [$block findInst $name]
+        set ranked [lsort -real -index 1 [lmap sink $sinks {list $sink [distance $flop $sink]}]]
+        foreach entry $ranked {
+            set net [[[lindex $entry 0] findITerm CLK] getNet]
+            if {![dict exists $roots [$net getName]]} {
+                dict set roots [$net getName] [clock_root $net]
+            }
+            if {[dict get $roots [$net getName]] eq "port"} {
+                [$flop findITerm CLK] connect $net
+                puts "ECO clock: $name on [$net getName] ([llength [$net getITerms]] pins)"
+                break
+            }
+        }
+    }
+}
+
+# Start
+report_slack "start"
+set pins_before [net_pins]
+set fillers [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^FILLER}]]
+remove_fillers
+global_route -start_incremental
+
+source $::env(PSC_ECO_PATCH)
+set new_cell_set [dict create]
+mark_new $new_cells
+set removed [sweep $freed_nets]
+utl::info ECO 3 "Patch: [llength $new_cells] cells added ([llength $new_flops] flops), [llength $removed] removed, $fillers fillers taken out."
+set handle [open $eco_dir/removed.txt w]
+puts $handle [join [lsort $removed] \n]
+close $handle
+
+seed_locations $new_cells
+place_new_cells
+clock_new_flops $new_flops
+stitch_new_flops $new_flops 30
+set touched [changed_nets $pins_before]
+utl::info ECO 4 "[llength $touched] nets touched, [destroy_wires $touched] of them had wires."
+global_route -end_incremental
+save 1_patch
+
+# Repair of the new logic. Old cells keep their size; buffers may still go in.
+estimate_parasitics -global_routing
+report_slack "patched"
+set pins_before [net_pins]
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cell_set [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set added {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "NONE" && ![$inst isDoNotTouch] && ![dict exists $new_cell_set [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
+mark_new $added
+place_new_cells
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+set touched [changed_nets $pins_before]
+utl::info ECO 5 "Repair: [llength $added] cells added, [llength $touched] nets touched, [destroy_wires $touched] had wires."
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "repaired"
+save 2_repair
