@@ -78,7 +78,7 @@ Configuration beats
 ~~~~~~~~~~~~~~~~~~~
 
 A beat with ``s_axis_tuser[4]`` set is a configuration beat. It writes one
-register, chosen by ``s_axis_tdata[3:0]``. Selects 4 to 15 are ignored, as are
+register, chosen by ``s_axis_tdata[3:0]``. Selects 5 to 15 are ignored, as are
 TLAST, ``s_axis_tuser[6:5]`` and every bit that the table does not name. The
 frame index in ``s_axis_tuser[3:0]`` chooses the frame of select 2 and is ignored
 otherwise. Configuration beats produce no output. They may stand between any two pixel beats,
@@ -90,16 +90,26 @@ Select  Register      Bits       Field                                      Rese
 0       mode          16         sixteen (0 four-frame, 1 sixteen-frame)    0              strip
 0       mode          18:17      bayer phase (0 RGGB, 1 GRBG, 2 GBRG,       0              strip
                                  3 BGGR)
-1       black         29:16      black level, unsigned 14 bits              0              stream
+1       black         29:16      black level of all four channels,          0              stream
+                                 unsigned 14 bits
 2       frame         27:16      gain of frame ``f``, unsigned 2.10         1024 (1.0)     stream
 2       frame         46:32      offset of frame ``f``, signed 15 bits      0              stream
 3       agreement     29:16      threshold offset, unsigned 14 bits         256            strip
 3       agreement     39:32      threshold gain, unsigned 0.8               32             strip
 3       agreement     51:48      count floor, unsigned 4 bits               0              strip
 3       agreement     60:56      blend slope, unsigned 5 bits               6              strip
+4       black levels  29:16      black level of R, unsigned 14 bits         0              stream
+4       black levels  45:32      black level of Gr, unsigned 14 bits        0              stream
+4       black levels  61:48      black level of Gb, unsigned 14 bits        0              stream
+4       black levels  77:64      black level of B, unsigned 14 bits         0              stream
 ======  ============  =========  =========================================  =============  ========
 
-Registers that apply to the stream (black level, gain and offset) take effect in
+Select 1 and select 4 write the same four levels. A select 1 write sets all four to
+its one value, so a stream written for a single black level gives the same output
+on both releases. Release 1.0 (commit b1f85e8) has that single level only and
+ignores select 4 like the other unused selects.
+
+Registers that apply to the stream (black levels, gain and offset) take effect in
 stream order: every pixel beat after the configuration beat uses the new value, and
 every beat before it the old one. Registers that apply to the strip (mode, Bayer
 phase and the agreement fields) are captured when the first beat of a row with
@@ -107,6 +117,59 @@ phase and the agreement fields) are captured when the first beat of a row with
 can therefore follow the last row of a strip at once, even while the lanes are
 still working on that strip. Strip registers written in the middle of a strip take
 effect at the next strip.
+
+Black level by channel
+~~~~~~~~~~~~~~~~~~~~~~
+
+Ingest subtracts from each sample the black level of the sample's channel: R, Gr
+(green on a row with red), Gb (green on a row with blue) or B. The channel is the
+colour that the frame sees at the site, as the plan defines it (section Function,
+Colour of each frame at each site), with the two greens told apart by their row.
+For sample ``i`` of pixel beat ``b`` of frame ``f``, at site ``x = 8b + i`` in row
+``r`` of its strip (0 on the ``strip_first`` row), in a strip with Bayer phase
+``p``, take ``k = f & 3`` in both modes. Then
+
+.. code-block:: text
+
+   row bit     = r[0] ^ k[1] ^ p[1]
+   column bit  = x[0] ^ k[0] ^ p[0]        (x[0] = i[0])
+   channel     = 2 * row bit + column bit  (0 R, 1 Gr, 2 Gb, 3 B)
+
+All even samples of a beat therefore share one channel, and all odd samples
+another.
+
+The Bayer phase of a beat is the phase of its strip. It is the mode register's phase
+as it stands, in stream order, when the first beat of the strip's ``strip_first``
+row is accepted, which is where the other strip registers are captured too. A mode
+write that falls between strips (after the last beat of one strip and before the
+first beat of the next) governs every beat of the next strip and none of the
+previous one, even while the lanes are still working on the previous strip. A mode
+write inside a strip takes effect at the next ``strip_first`` row. The row ``r``
+counts the input rows of the strip, one for each TLAST.
+
+Two examples, with the levels R 600, Gr 900, Gb 1300 and B 2000:
+
+* Four-frame mode, phase 1 (GRBG), frame 2, row 3, beat 5 (sites 40 to 47). With
+  ``k = 2`` the row bit is 0 and the column bit is ``~i[0]``, so even samples are
+  Gr and odd samples R.
+* Sixteen-frame mode, phase 3 (BGGR), frame 13 (``k = 1``), row 0, beat 15 (sites
+  120 to 127). The row bit is 1 and the column bit is ``i[0]``, so even samples are
+  Gb and odd samples B.
+
+=======  ===============  ============  ===============  ===============
+Sample   Four-frame s     Four-frame v  Sixteen-frame s  Sixteen-frame v
+=======  ===============  ============  ===============  ===============
+0        880 (Gr)         0             1250 (Gb)        0
+1        2500 (R)         1900          2100 (B)         100
+2        905 (Gr)         5             1301 (Gb)        1
+3        590 (R)          0             1999 (B)         0
+4        4000 (Gr)        3100          7000 (Gb)        5700
+5        601 (R)          1             16383 (B)        14383
+6        900 (Gr)         0             1300 (Gb)        0
+7        12000 (R)        11400         2600 (B)         600
+=======  ===============  ============  ===============  ===============
+
+Gain, rounding, offset and saturation then follow as the plan gives them.
 
 Output stream
 -------------
@@ -211,7 +274,9 @@ Window read of a word not yet written      The read waits until the input has wr
 (any frame of rows ``r`` and ``r+1``)      that word, and the lanes wait for it.
 Configuration packet while a strip is in   Stream registers change between the beats
 flight                                     around the packet, strip registers at the
-                                           next ``strip_first`` row.
+                                           next ``strip_first`` row. The Bayer phase
+                                           that picks each sample's black level
+                                           follows the strip.
 Output back-pressure                       The lanes stop, then the input stops. No beat
                                            is lost or repeated.
 Reset during traffic                       As in the Reset section.

@@ -28,11 +28,12 @@ Every sample ``s`` of a pixel beat of frame ``f`` becomes
 
 .. code-block:: text
 
-   v = max(s - black, 0)
+   v = max(s - black[c], 0)
    p = (v * gain[f] + 512) >> 10
    q = min(max(p + offset[f], 0), 16383)
 
-with ``gain[f]`` unsigned 2.10 (so 1024 is unity and the rounding is half up) and
+with ``black[c]`` the black level of the sample's channel ``c`` (below),
+``gain[f]`` unsigned 2.10 (so 1024 is unity and the rounding is half up) and
 ``offset[f]`` signed. ``q`` is the 14-bit sample that the row store keeps. The
 registers in force are those of the interface's stream order.
 
@@ -53,6 +54,20 @@ so phase 0 is RGGB, 1 GRBG, 2 GBRG and 3 BGGR. Within a group of four, frame
 ``f`` of the sixteen-frame mode belongs to group ``g = f >> 2`` with ``k = f & 3``.
 Each group therefore holds exactly one red, two green and one blue sample at every
 site.
+
+Ingest needs one more distinction, because a sensor's two greens can sit at
+different black levels. The channel ``c`` of a sample is the index that
+``cfa(x + k[0], r + k[1])`` looks up in ``[R, G, G, B]``:
+
+.. code-block:: text
+
+   c = 2 * (((r + k[1]) ^ p[1]) & 1) + (((x + k[0]) ^ p[0]) & 1)
+
+so 0 is R, 1 is Gr (green on a row with red), 2 is Gb (green on a row with blue)
+and 3 is B. Here ``k = f & 3`` in both modes, ``r`` is the row within the strip and
+``p`` is the strip's Bayer phase, which the interface defines for every beat,
+including beats that follow a mode write between strips. The half-site offsets of
+the groups do not enter, because every group sees the full pattern.
 
 Fallback
 ~~~~~~~~
@@ -137,7 +152,7 @@ Architecture
 Unit          Module                               Function
 ============  ===================================  ==========================================================
 reset         psc_reset                            registers ``rst_n`` at the north edge and pipes it to the units
-ingest        psc_ingest                           west-edge input flops, black level, gain and offset, three stages
+ingest        psc_ingest                           west-edge input flops, black level by channel, gain and offset, three stages
 config        psc_config                           decodes configuration beats; stream and pending strip registers
 row write     psc_row_write                        input FIFO, credit count and ``s_axis_tready``, SRAM write port
 row store     psc_row_store, psc_sram              eight 256x64 SRAMs and their per-bank access muxes
@@ -167,6 +182,37 @@ passes the stage that reads that register, so the stream order of the interface
 holds with no extra control. The strip registers are copied into a pending set, and
 the pending set travels with the first beat of every ``strip_first`` row into the row
 store, where it is kept with the row (see Row information below).
+
+``psc_config`` holds the four black levels as ``black_level`` (R), ``black_gr``,
+``black_gb`` and ``black_b``, and takes its data from ``input_data[77:16]``. A
+select 1 write loads all four from bits 29:16. Since ``x[0] = i[0]``, the even
+samples of a beat share one channel and the odd samples another, so ingest picks
+two 14-bit levels a beat, one for the even and one for the odd sites. Each is a
+4:1 select over the four level registers, placed in the input stage ahead of the
+subtraction. It adds a 4:1 select of 14 bits to the input stage's path, which now
+runs from the level registers through the select, the 15-bit subtraction and the
+clamp into the level flops. The select lines are decoded from flops (the frame
+bits, the row flags and the pending phase) through a few gates, and that decode
+adds to the path as well.
+
+The select needs ``r[0]`` and the strip's phase ``p``, which ingest keeps itself:
+
+* ``row_start`` says that the next pixel beat is the first of a row. Reset and a
+  pixel beat with TLAST set it, and any other pixel beat clears it. Configuration
+  beats leave it alone.
+* ``row_parity`` holds ``r[0]`` and ``strip_phase`` holds ``p`` (2 bits). Both are
+  loaded by the first beat of a row: a ``strip_first`` row loads 0 and the pending
+  phase, and any other row flips the parity and keeps the phase.
+* The first beat of a row uses the values that it loads, by bypass, so it needs no
+  extra cycle. The first beat of a ``strip_first`` row thus takes ``r = 0`` and the
+  pending phase as it stands after every configuration beat ahead of it.
+
+A mode write between strips reaches the pending phase after the last beat of the
+previous strip has left the input stage, and the next strip's first beat picks it
+up. The lanes may still be working on the previous strip at that time, but its
+samples were ingested with the old phase. Reset sets ``row_start`` and clears
+``row_parity`` and ``strip_phase``, and the stream must then start with a
+``strip_first`` row.
 
 Input FIFO and credits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -767,3 +813,8 @@ Item   Corners (um)                             Size (um)
 die    (0, 0) to (139.05, 222.48)               139.05 x 222.48
 core   (2.16, 2.16) to (136.89, 220.32)         134.73 x 218.16
 =====  =======================================  ====================
+
+Release 1.1 changes only ingest, to a black level by channel (Ingest). Since the
+macro is with chip integration, the change is made as an ECO on the release 1.0
+layout. ``rtl/`` stays as frozen, and the change is a patch that the build applies
+to a copy of it.
