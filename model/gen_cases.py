@@ -193,7 +193,8 @@ class Case:
             for i in range(model.SAMPLES_PER_BEAT):
                 x = 8 * beat + i
                 target = scene.sample(frame, x, scene_row, self.settings)
-                raw = raw_sample(target, self.stream.black, self.stream.gain[frame],
+                black = self.stream.black[model.channel(frame, x, r, self.settings.phase)]
+                raw = raw_sample(target, black, self.stream.gain[frame],
                                  self.stream.offset[frame])
                 data |= raw << 14 * i
 

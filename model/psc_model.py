@@ -11,11 +11,16 @@ MAX_SAMPLE = 16383
 RED, GREEN, BLUE = 0, 1, 2
 BAYER = (RED, GREEN, GREEN, BLUE)
 
+# Black level channels, in the order of the Bayer table
+CHANNEL_R, CHANNEL_GR, CHANNEL_GB, CHANNEL_B = 0, 1, 2, 3
+CHANNEL_NAMES = ('R', 'Gr', 'Gb', 'B')
+
 TUSER_CONFIG = 1 << 4
 TUSER_STRIP_FIRST = 1 << 5
 TUSER_STRIP_LAST = 1 << 6
 
 SELECT_MODE, SELECT_BLACK, SELECT_FRAME, SELECT_AGREEMENT = 0, 1, 2, 3
+SELECT_BLACK_LEVELS = 4
 
 
 class ProtocolError(Exception):
@@ -30,7 +35,7 @@ def bits(value, high, low):
 
 @dataclass
 class StreamRegisters:
-    black: int = 0
+    black: list = field(default_factory=lambda: [0] * 4)
     gain: list = field(default_factory=lambda: [1024] * 16)
     offset: list = field(default_factory=lambda: [0] * 16)
 
@@ -55,7 +60,7 @@ def write_register(stream, strip, data, frame):
         strip.sixteen = bits(data, 16, 16)
         strip.phase = bits(data, 18, 17)
     elif select == SELECT_BLACK:
-        stream.black = bits(data, 29, 16)
+        stream.black = [bits(data, 29, 16)] * 4
     elif select == SELECT_FRAME:
         stream.gain[frame] = bits(data, 27, 16)
         offset = bits(data, 46, 32)
@@ -65,6 +70,8 @@ def write_register(stream, strip, data, frame):
         strip.threshold_gain = bits(data, 39, 32)
         strip.count_floor = bits(data, 51, 48)
         strip.blend_slope = bits(data, 60, 56)
+    elif select == SELECT_BLACK_LEVELS:
+        stream.black = [bits(data, 16 * n + 29, 16 * n + 16) for n in range(4)]
 
 
 # Ingest
@@ -89,6 +96,12 @@ def cfa(x, r, phase):
 def frame_colour(frame, x, r, phase):
     k = frame & 3
     return cfa(x + (k & 1), r + (k >> 1), phase)
+
+
+def channel(frame, x, r, phase):
+    """Black level channel of frame's sample at site (x, r): R, Gr, Gb or B."""
+    k = frame & 3
+    return 2 * (((r + (k >> 1)) ^ (phase >> 1)) & 1) + (((x + (k & 1)) ^ phase) & 1)
 
 
 # Fallback
@@ -257,12 +270,16 @@ class Model:
             raise ProtocolError(f'frame {frame} at row beat {self.position}')
 
         beat = self.position % BEATS_PER_FRAME
+        r = len(self.strip.rows)
         gain = self.stream.gain[frame]
         offset = self.stream.offset[frame]
         for i in range(SAMPLES_PER_BEAT):
+            x = 8 * beat + i
             sample = bits(tdata, 14 * i + 13, 14 * i)
-            self.row.samples[frame][8 * beat + i] = ingest(
-                sample, self.stream.black, gain, offset, self.coverage)
+            level_channel = channel(frame, x, r, settings.phase)
+            black = self.stream.black[level_channel]
+            self.row.samples[frame][x] = ingest(sample, black, gain, offset, self.coverage)
+            self.coverage[f'black clamp {CHANNEL_NAMES[level_channel]}'] += sample < black
 
         self.position += 1
         last_beat = self.position == settings.frames * BEATS_PER_FRAME
@@ -332,6 +349,12 @@ def mode_beat(sixteen, phase):
 
 def black_beat(level):
     return (SELECT_BLACK | level << 16, TUSER_CONFIG, 0)
+
+
+def black_levels_beat(red, green_red, green_blue, blue):
+    data = (SELECT_BLACK_LEVELS | red << 16 | green_red << 32 | green_blue << 48
+            | blue << 64)
+    return (data, TUSER_CONFIG, 0)
 
 
 def frame_beat(frame, gain, offset):

@@ -6,9 +6,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from psc_model import (  # noqa: E402
-    BLUE, GREEN, RED, SITES, StreamRegisters, StripRegisters, agreement_beat,
-    agrees, black_beat, frame_beat, frame_colour, ingest, mode_beat, pixel_beats,
-    run, weight, write_register)
+    BAYER, BLUE, CHANNEL_B, CHANNEL_GB, CHANNEL_GR, CHANNEL_R, GREEN, RED, SITES,
+    Model, StreamRegisters, StripRegisters, agreement_beat, agrees, black_beat,
+    black_levels_beat, channel, frame_beat, frame_colour, ingest, mode_beat,
+    pixel_beats, run, weight, write_register)
 
 results = {'passed': 0, 'failed': 0}
 
@@ -172,6 +173,165 @@ def test_config_timing():
     check('strip write row ends', [out[63][2], out[127][2], out[639][2]], [1, 1, 1])
 
 
+# Black level by channel
+
+PATTERNS = ('RGGB', 'GRBG', 'GBRG', 'BGGR')
+LEVELS = (600, 900, 1300, 2000)
+
+
+def expected_channel(frame, x, r, phase):
+    """Channel read off the named 2x2 pattern, greens told apart by their row."""
+    k = frame & 3
+    row = PATTERNS[phase][2 * ((r + (k >> 1)) % 2):][:2]
+    colour = row[(x + (k & 1)) % 2]
+    if colour == 'G':
+        return CHANNEL_GR if 'R' in row else CHANNEL_GB
+    return CHANNEL_R if colour == 'R' else CHANNEL_B
+
+
+class RecordingModel(Model):
+    """Keeps every ingested row with the phase of its strip."""
+
+    def __init__(self):
+        self.ingested = []
+        super().__init__()
+
+    def finish_row(self):
+        self.ingested.append((self.strip.settings.phase, self.row.samples))
+        return super().finish_row()
+
+
+def ingested_rows(beats):
+    recorder = RecordingModel()
+    for beat in beats:
+        recorder.push(*beat)
+    return recorder.ingested
+
+
+def flat_strip(frames, rows, value):
+    return strip_beats([[[value] * SITES for _ in range(frames)] for _ in range(rows)])
+
+
+def channel_misses(samples, r, phase, raw, levels, frames=None):
+    """Samples of one ingested row that did not get their channel's level."""
+    frames = range(len(samples)) if frames is None else frames
+    return sum(samples[f][x] != max(raw - levels[expected_channel(f, x, r, phase)], 0)
+               for f in frames for x in range(SITES))
+
+
+def strip_misses(rows, raw, levels):
+    """The same over the ingested rows of one strip."""
+    return sum(channel_misses(samples, r, phase, raw, levels)
+               for r, (phase, samples) in enumerate(rows))
+
+
+def test_channel_rule():
+    wrong = 0
+    for phase in range(4):
+        for frame in range(16):
+            for r in range(4):
+                for x in range(4):
+                    got = channel(frame, x, r, phase)
+                    wrong += got != expected_channel(frame, x, r, phase)
+                    wrong += BAYER[got] != frame_colour(frame, x, r, phase)
+    check('channel rule mismatches', wrong, 0)
+
+    check('channels RGGB frame 0', [channel(0, x, r, 0) for r in (0, 1) for x in (0, 1)],
+          [CHANNEL_R, CHANNEL_GR, CHANNEL_GB, CHANNEL_B])
+    check('channels GRBG frame 2 row 3', [channel(2, x, 3, 1) for x in (40, 41)],
+          [CHANNEL_GR, CHANNEL_R])
+    check('channels BGGR frame 13 row 0', [channel(13, x, 0, 3) for x in (120, 121)],
+          [CHANNEL_GB, CHANNEL_B])
+    check('channels GBRG frame 7 row 1', [channel(7, x, 1, 2) for x in (0, 1)],
+          [CHANNEL_B, CHANNEL_GB])
+
+    # Every phase in both modes, through the model's own ingest, over two rows
+    for sixteen in (0, 1):
+        frames = 16 if sixteen else 4
+        for phase in range(4):
+            beats = [mode_beat(sixteen, phase), black_levels_beat(*LEVELS)]
+            rows = ingested_rows(beats + flat_strip(frames, 2, 2500))
+            check(f'ingest channels frames {frames} phase {phase}',
+                  strip_misses(rows, 2500, LEVELS), 0)
+
+
+def test_black_examples():
+    # Four-frame example of the interface: phase 1, frame 2, row 3, beat 5
+    raw = [880, 2500, 905, 590, 4000, 601, 900, 12000]
+    rows = [[[3000] * SITES for _ in range(4)] for _ in range(4)]
+    rows[3][2][40:48] = raw
+    beats = [mode_beat(0, 1), black_levels_beat(*LEVELS)] + strip_beats(rows)
+    check('four-frame example', ingested_rows(beats)[3][1][2][40:48],
+          [0, 1900, 5, 0, 3100, 1, 0, 11400])
+
+    # Sixteen-frame example: phase 3, frame 13, row 0, beat 15
+    raw = [1250, 2100, 1301, 1999, 7000, 16383, 1300, 2600]
+    rows = [[[3000] * SITES for _ in range(16)] for _ in range(2)]
+    rows[0][13][120:128] = raw
+    beats = [mode_beat(1, 3), black_levels_beat(*LEVELS)] + strip_beats(rows)
+    check('sixteen-frame example', ingested_rows(beats)[0][1][13][120:128],
+          [0, 100, 1, 0, 5700, 14383, 0, 600])
+
+
+def test_black_registers():
+    stream, strip = StreamRegisters(), StripRegisters()
+    data, tuser, _ = black_levels_beat(*LEVELS)
+    write_register(stream, strip, data, tuser & 15)
+    check('select 4 fields', stream.black, list(LEVELS))
+
+    # Bits outside the four fields are ignored
+    named = sum(0x3FFF << (16 * n + 16) for n in range(4)) | 15
+    junk = ((1 << 128) - 1) & ~named
+    write_register(stream, strip, data | junk, 9)
+    check('select 4 ignores other bits', stream.black, list(LEVELS))
+    check('select 4 leaves the strip set', strip, StripRegisters())
+
+    data, tuser, _ = black_beat(1234)
+    write_register(stream, strip, data, tuser & 15)
+    check('select 1 after select 4', stream.black, [1234] * 4)
+
+    # Select 1 after select 4 in the stream: every channel has the one level again
+    beats = [mode_beat(0, 2), black_levels_beat(*LEVELS), black_beat(1234)]
+    rows = ingested_rows(beats + flat_strip(4, 2, 2500))
+    check('select 1 after select 4 rows',
+          sum(value != 1266 for _, samples in rows for frame in samples for value in frame), 0)
+
+    # And select 4 after select 1 splits them again
+    beats = [mode_beat(0, 2), black_beat(1234), black_levels_beat(*LEVELS)]
+    rows = ingested_rows(beats + flat_strip(4, 2, 2500))
+    check('select 4 after select 1 rows', strip_misses(rows, 2500, LEVELS), 0)
+
+
+def test_black_timing():
+    # Select 4 between beats 7 and 8 of frame 2 of row 0
+    other = (1700, 450, 1100, 250)
+    beats = [mode_beat(0, 0), black_levels_beat(*LEVELS)] + flat_strip(4, 2, 2500)
+    beats.insert(2 + 2 * 16 + 8, black_levels_beat(*other))
+    rows = ingested_rows(beats)
+    first, second = rows[0][1], rows[1][1]
+    before = [2500 - LEVELS[expected_channel(2, x, 0, 0)] for x in range(64)]
+    after = [2500 - other[expected_channel(2, x, 0, 0)] for x in range(64, SITES)]
+    check('select 4 mid-frame, frame 2', first[2], before + after)
+    check('select 4 mid-frame, frames 0 and 1',
+          channel_misses(first, 0, 0, 2500, LEVELS, frames=(0, 1)), 0)
+    check('select 4 mid-frame, frame 3',
+          channel_misses(first, 0, 0, 2500, other, frames=(3,)), 0)
+    check('select 4 mid-frame, next row', channel_misses(second, 1, 0, 2500, other), 0)
+
+    # Mode written inside the last row of a three-row strip and again between strips.
+    # The first strip keeps phase 0 to its end and the second starts at row 0 with
+    # phase 3.
+    beats = [mode_beat(0, 0), black_levels_beat(*LEVELS)] + flat_strip(4, 3, 2500)
+    beats.insert(2 + 2 * 64 + 30, mode_beat(0, 1))
+    beats += [mode_beat(1, 3)] + flat_strip(16, 2, 2500)
+    rows = ingested_rows(beats)
+    check('mode write phases by row', [phase for phase, _ in rows], [0, 0, 0, 3, 3])
+    strip_rows = [0, 1, 2, 0, 1]
+    misses = [channel_misses(samples, r, phase, 2500, LEVELS)
+              for r, (phase, samples) in zip(strip_rows, rows)]
+    check('mode write between strips, channels by row', misses, [0] * 5)
+
+
 def main():
     test_example()
     test_border_fallback()
@@ -179,6 +339,10 @@ def main():
     test_weight()
     test_sixteen_order()
     test_config_timing()
+    test_channel_rule()
+    test_black_examples()
+    test_black_registers()
+    test_black_timing()
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results['failed'] else 0
 
