@@ -81,6 +81,21 @@ class Scene:
         return value + self.rng.gauss(0.0, self.noise + 0.004 * abs(value))
 
 
+class ShadowScene(Scene):
+    """Scene with a band of sites whose values run from below zero to above it.
+
+    The raw samples of the band then straddle the black level of every channel,
+    whatever the frame's gain and offset.
+    """
+
+    def radiance(self, X, Y, t):
+        u = X - self.shift
+        if 8 <= u < 40:
+            value = -600.0 + 37.5 * (u - 8) + 20.0 * (Y % 3)
+            return (value, value + 15.0, value - 15.0)
+        return super().radiance(X, Y, t)
+
+
 class ThresholdScene:
     """Frames at the agreement threshold t of the reference fallback, or at t + 1.
 
@@ -125,9 +140,10 @@ def raw_sample(target, black, gain, offset):
 # Case builder
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, channels=False):
         self.name = name
         self.rng = random.Random(seed)
+        self.channels = channels
         self.beats = []
         self.strips = []
 
@@ -151,6 +167,7 @@ class Case:
             1: 0x3FFF << 16,
             2: 0xFFF << 16 | 0x7FFF << 32,
             3: 0x3FFF << 16 | 0xFF << 32 | 0xF << 48 | 0x1F << 56,
+            4: 0x3FFF << 16 | 0x3FFF << 32 | 0x3FFF << 48 | 0x3FFF << 64,
         }.get(select, 0)
         junk = self.rng.getrandbits(128) & ~(named | 15)
         tuser |= self.rng.getrandbits(2) << 5
@@ -160,7 +177,10 @@ class Case:
 
     def frame_settings(self, frames, black):
         """Black level and a gain and offset for every frame."""
-        beats = [model.black_beat(black)]
+        return [model.black_beat(black)] + self.frame_gains(frames)
+
+    def frame_gains(self, frames):
+        beats = []
         for frame in range(frames):
             gain = self.rng.randint(700, 2600)
             offset = self.rng.randint(-300, 300)
@@ -246,6 +266,9 @@ class Case:
             f'low_clamp {coverage["low clamp"]}',
             f'high_clamp {coverage["high clamp"]}',
         ]
+        if self.channels:
+            lines += [f'black_clamp_{name.lower()} {coverage["black clamp " + name]}'
+                      for name in model.CHANNEL_NAMES]
         (directory / f'{self.name}.info').write_text('\n'.join(lines) + '\n')
         return len(self.beats), len(out)
 
@@ -414,8 +437,130 @@ def long_stall():
     return case
 
 
+# Black level by channel
+
+LEVELS = (600, 900, 1300, 2000)
+LEVELS_LOW_BLUE = (1700, 450, 1100, 250)
+LEVELS_CLOSE = (1010, 1003, 997, 1021)
+
+
+def black_phases():
+    """Both modes under every Bayer phase, with mode writes between strips."""
+    case = Case('black_phases', 9, channels=True)
+    rng = case.rng
+    movers = [Mover(70, 0, 10, 2, 2.0, 0.0, (9000.0, 3000.0, 12000.0))]
+    case.config(model.mode_beat(1, 0), model.black_levels_beat(*LEVELS),
+                *case.frame_gains(16), model.agreement_beat(300, 40, 1, 5))
+    case.strip(ShadowScene(rng, 0.0, movers), rows=2)
+
+    # Written at once after the last beat, while the lanes still work on strip 0
+    case.config(model.mode_beat(0, 1))
+    # Strip 2's mode, written inside the last row of strip 1
+    inserts = {(1, 30): [model.mode_beat(1, 2)]}
+    case.strip(ShadowScene(rng, 3.0, movers), rows=2, top=2, inserts=inserts)
+    case.strip(ShadowScene(rng, -3.0, movers), rows=2, top=4)
+
+    # Three rows, so that a row count running on across strips would start strip 4
+    # on an odd row
+    case.config(model.mode_beat(0, 3))
+    case.strip(ShadowScene(rng, 5.0, movers), rows=3, top=6)
+
+    # Strip 5's mode, written after the first beat of strip 4
+    case.config(model.mode_beat(0, 0), model.black_levels_beat(*LEVELS_LOW_BLUE))
+    inserts = {(0, 1): [model.mode_beat(1, 1)]}
+    case.strip(ShadowScene(rng, -5.0, movers), rows=2, top=9, inserts=inserts)
+    case.strip(ShadowScene(rng, 1.0, movers), rows=2, top=11)
+
+    case.config(model.mode_beat(1, 3))
+    case.strip(ShadowScene(rng, -1.0, movers), rows=2, top=13)
+    case.config(model.mode_beat(0, 2))
+    case.strip(ShadowScene(rng, 2.0, movers), rows=2, top=15)
+    return case
+
+
+def black_midframe():
+    """Level writes between two beats of one frame, with every ignored field filled."""
+    case = Case('black_midframe', 10, channels=True)
+    rng = case.rng
+    movers = [Mover(100, 0, 8, 3, -1.5, 0.0, (2000.0, 11000.0, 6000.0))]
+    case.config(model.mode_beat(1, 2), model.black_levels_beat(*LEVELS),
+                *case.frame_gains(16), junk=True)
+    inserts = {
+        (0, 5 * 16 + 7): [model.black_levels_beat(*LEVELS_LOW_BLUE)],
+        (1, 3): [model.black_levels_beat(*LEVELS_CLOSE)],
+        (1, 9 * 16 + 11): [model.black_beat(1500)],
+        (2, 14 * 16 + 2): [model.black_beat(800), model.black_levels_beat(*LEVELS)],
+    }
+    case.strip(ShadowScene(rng, 0.0, movers), rows=3, inserts=inserts, junk=True)
+
+    case.config(model.mode_beat(0, 1), junk=True)
+    inserts = {
+        (0, 2 * 16 + 9): [model.black_levels_beat(*LEVELS_LOW_BLUE)],
+        (1, 60): [model.black_beat(333)],
+    }
+    case.strip(ShadowScene(rng, 4.0, movers), rows=2, top=3, inserts=inserts, junk=True)
+    return case
+
+
+def black_select1():
+    """Select 1 after select 4 sets the four levels equal again."""
+    case = Case('black_select1', 11, channels=True)
+    rng = case.rng
+    case.config(model.mode_beat(0, 2), model.black_levels_beat(*LEVELS))
+    case.strip(ShadowScene(rng, 0.0), rows=2)
+
+    case.config(model.black_beat(1200), model.mode_beat(1, 1))
+    case.strip(ShadowScene(rng, 6.0), rows=2, top=2)
+
+    case.config(model.black_levels_beat(*LEVELS_LOW_BLUE), model.black_beat(700),
+                model.mode_beat(0, 3))
+    case.strip(ShadowScene(rng, -6.0), rows=2, top=4)
+    return case
+
+
+def black_post_reset():
+    """Select 4 as the first beat after a reset.
+
+    The first strip runs in the reset mode, and gains and offsets keep their reset
+    values throughout.
+    """
+    case = Case('black_post_reset', 12, channels=True)
+    rng = case.rng
+    movers = [Mover(40, 0, 10, 3, 2.5, 0.0, (12000.0, 600.0, 3000.0))]
+    case.config(model.black_levels_beat(*LEVELS_LOW_BLUE))
+    case.strip(ShadowScene(rng, 2.0, movers), rows=3)
+
+    case.config(model.mode_beat(1, 3))
+    case.strip(ShadowScene(rng, -2.0, movers), rows=2, top=3)
+    return case
+
+
+def black_workload():
+    """The sustained sixteen-frame run with four distinct levels in each strip."""
+    case = Case('black_workload', 13, channels=True)
+    rng = case.rng
+    movers = [
+        Mover(-6, 0, 9, 2.5, 2.0, 0.0, (9000.0, 12000.0, 4000.0)),
+        Mover(44, -1, 6, 9, 2.5, 0.0, (1500.0, 9000.0, 14000.0)),
+        Mover(90, -2, 20, 1.5, 0.0, 0.35, (6000.0, 300.0, 12000.0)),
+    ]
+    case.config(model.mode_beat(1, 0), model.black_levels_beat(*LEVELS),
+                *case.frame_gains(16), model.agreement_beat(300, 40, 2, 4))
+    case.strip(ShadowScene(rng, 0.0, movers), rows=5)
+
+    movers = [
+        Mover(120, 41, 12, 2, 1.2, 0.0, (14000.0, 14000.0, 14000.0)),
+        Mover(20, 40, 30, 1, 0.0, 0.3, (200.0, 5000.0, 9000.0)),
+    ]
+    case.config(model.mode_beat(1, 3), model.black_levels_beat(*LEVELS_LOW_BLUE),
+                *case.frame_gains(16), model.agreement_beat(200, 24, 1, 3))
+    case.strip(ShadowScene(rng, 10.0, movers), rows=5, top=40)
+    return case
+
+
 CASES = [workload, four_frame, switch, gaps, motion_edges, pre_reset, post_reset,
-         long_stall]
+         long_stall, black_phases, black_midframe, black_select1, black_post_reset,
+         black_workload]
 
 
 def main():
@@ -427,7 +572,7 @@ def main():
     for make_case in CASES:
         case = make_case()
         beats_in, beats_out = case.write(args.directory)
-        print(f'{case.name:14s} {beats_in:5d} beats in {beats_out:5d} beats out')
+        print(f'{case.name:16s} {beats_in:5d} beats in {beats_out:5d} beats out')
 
 
 if __name__ == '__main__':
