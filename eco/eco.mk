@@ -16,3 +16,56 @@ $(BLACK_DIR)/source.key: stage_inputs
 	  rm -rf $(BLACK_DIR)/rtl $(BLACK_DIR)/tb && cp -r rtl tb $(BLACK_DIR)/ && \
 	  for patch in $(BLACK_PATCHES); do patch -s -p1 -d $(BLACK_DIR) < $$patch || exit 1; done && \
 	  mv $@.new $@; fi
+
+# Stages of the ECO, each from the saved database of the one before. Their
+# keys follow the content of their inputs, as the release flow's do.
+BLACK_FLOW = $(BLACK_DIR)/flow
+BLACK_RESULTS = $(BLACK_FLOW)/results/asap7/psc/base
+BLACK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BLACK_FLOW)) NUM_CORES=$(1)
+BLACK_RTL = $(addprefix $(abspath $(BLACK_DIR))/,$(RTL_FILES))
+BLACK_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*.lib*)
+# The instance of the two modules that eco/rtl.patch changes, psc_ingest and
+# the psc_config inside it
+BLACK_SCOPE = u_ingest/
+BLACK_SESSION = PSC_ECO_START=$(abspath $(BLOCK_DIR)/final.odb) PSC_ECO_DIR=$(abspath $(BLACK_DIR)) \
+	PSC_ECO_PATCH=$(abspath $(BLACK_DIR)/edits.tcl)
+
+.PHONY: black-synth black-patch black-route black-finish
+
+black-synth: $(BLACK_DIR)/synth.odb
+black-patch: $(BLACK_DIR)/2_repair.odb
+black-route: $(BLACK_DIR)/route.odb
+black-finish: $(BLACK_DIR)/final.odb
+
+$(BLACK_DIR)/synth.key: $(BLACK_DIR)/source.key stage_inputs
+	$(call stage_key,$< constraints/func.sdc,Synthesis)
+
+$(BLACK_DIR)/patch.key: $(BLACK_DIR)/synth.key $(BLOCK_DIR)/final.key stage_inputs
+	$(call stage_key,$^ eco/patch.py eco/patch.tcl,Routing)
+
+$(BLACK_DIR)/route.key: $(BLACK_DIR)/patch.key stage_inputs
+	$(call stage_key,$< eco/route.tcl,Routing)
+
+$(BLACK_DIR)/eco.key: $(BLACK_DIR)/route.key stage_inputs
+	$(call stage_key,$< flow/extract.tcl flow/eco.tcl,Routing)
+
+$(BLACK_DIR)/final.key: $(BLACK_DIR)/eco.key stage_inputs
+	$(call stage_key,$< flow/finish.tcl,Finish)
+
+# Synthesis of the patched RTL, with release 1.0's settings
+$(BLACK_DIR)/synth.odb: $(BLACK_DIR)/synth.key
+	$(call BLACK_ORFS,$(THREADS_SYNTH)) VERILOG_FILES="$(BLACK_RTL)" clean_synth
+	$(call BLACK_ORFS,$(THREADS_SYNTH)) VERILOG_FILES="$(BLACK_RTL)" synth
+	cp $(BLACK_RESULTS)/1_synth.odb $@
+	cp $(BLACK_RESULTS)/1_synth.sdc $(BLACK_DIR)/synth.sdc
+	cp $(BLACK_RESULTS)/1_2_yosys.v $(BLACK_DIR)/synth.v
+
+# Patch, placement, scan, clock and repair of the new cells, global route
+$(BLACK_DIR)/2_repair.odb: $(BLACK_DIR)/patch.key $(BLACK_DIR)/synth.odb $(BLOCK_DIR)/final.odb
+	openroad -python -exit eco/patch.py --start $(BLOCK_DIR)/final.odb --old $(BLOCK_DIR)/synth.odb \
+	  --new $(BLACK_DIR)/synth.odb --scope $(BLACK_SCOPE) --liberty $(BLACK_LIBERTY) \
+	  --tcl $(BLACK_DIR)/edits.tcl --report $(BLACK_DIR)/patch.json > $(BLACK_DIR)/patch.log 2>&1 \
+	  || { tail -20 $(BLACK_DIR)/patch.log; exit 1; }
+	tail -1 $(BLACK_DIR)/patch.log
+	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/patch.tcl) RUN_LOG_NAME_STEM=eco_1_patch

@@ -57,6 +57,24 @@ proc changed_nets {before} {
     return $changed
 }
 
+# Incremental global routing takes a net as changed from the database's
+# callbacks. Nets are edited and swept before it starts, since a net destroyed
+# in between crashes its end (GRT updateDirtyRoutes), and each changed net is
+# then reconnected once at one pin to mark it.
+proc mark_dirty {names} {
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+
 proc destroy_wires {names} {
     set count 0
     foreach name $names {
@@ -92,7 +110,9 @@ set new_cells {}
 set new_flops {}
 set freed_nets {}
 
+# New gates take the LVT flavour: they sit on the input stage's longest path.
 proc psc_eco_cell {name master} {
+    regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} master
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     lappend ::new_cells $name
 }
@@ -175,6 +195,41 @@ proc sweep {names} {
         }
     }
     return $removed
+}
+
+# Each old net that feeds new cells does so through a new buffer of its own,
+# so that the old net gains one load and repair works on new nets only.
+proc tap_old_nets {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set taps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $::new_net_set [$net getName]]} {
+            continue
+        }
+        set new_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $::new_cell_set [[$iterm getInst] getName]]} {
+                lappend new_loads $iterm
+            }
+        }
+        if {[llength $new_loads] == 0} {
+            continue
+        }
+        set name "eco_tap_[llength $taps]"
+        set tap [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        foreach iterm $new_loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$tap findITerm A] connect $net
+        [$tap findITerm Y] connect $output
+        lappend taps $name
+    }
+    lappend ::new_cells {*}$taps
+    mark_new $taps
+    return [llength $taps]
 }
 
 # Placement seeds: each new cell at the mean of the placed cells on its nets
@@ -409,12 +464,21 @@ report_slack "start"
 set pins_before [net_pins]
 set fillers [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^FILLER}]]
 remove_fillers
-global_route -start_incremental
 
 source $::env(PSC_ECO_PATCH)
 set new_cell_set [dict create]
 mark_new $new_cells
 set removed [sweep $freed_nets]
+set new_net_set [dict create]
+foreach name $new_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set new_net_set [[$iterm getNet] getName] 1
+        }
+    }
+}
+utl::info ECO 6 "[tap_old_nets] old nets tapped."
+
 utl::info ECO 3 "Patch: [llength $new_cells] cells added ([llength $new_flops] flops), [llength $removed] removed, $fillers fillers taken out."
 set handle [open $eco_dir/removed.txt w]
 puts $handle [join [lsort $removed] \n]
@@ -426,36 +490,69 @@ clock_new_flops $new_flops
 stitch_new_flops $new_flops 30
 set touched [changed_nets $pins_before]
 utl::info ECO 4 "[llength $touched] nets touched, [destroy_wires $touched] of them had wires."
+global_route -start_incremental
+mark_dirty $touched
 global_route -end_incremental
 save 1_patch
 
 # Repair of the new logic. Old cells keep their size; buffers may still go in.
-estimate_parasitics -global_routing
+# Placement estimates serve: the global routes of a partly rerouted database
+# stop the resizer's wire trees (RSZ-0074).
+estimate_parasitics -placement
 report_slack "patched"
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 set pins_before [net_pins]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-    if {![dict exists $new_cell_set [$inst getName]]} {
-        $inst setDoNotTouch 1
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $new_net_set [$net getName]]} {
+        $net setDoNotTouch 1
     }
 }
-global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning
+
+# An old cell that repair made wider would have to move: it gets its old size
+# back, in the flavour that repair chose.
 set added {}
+set reverted 0
+set swapped 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "NONE" && ![$inst isDoNotTouch] && ![dict exists $new_cell_set [$inst getName]]} {
-        lappend added [$inst getName]
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        lappend added $name
+        continue
     }
+    set before [[ord::get_db] findMaster [dict get $masters_before $name]]
+    set after [$inst getMaster]
+    if {$before eq $after || [dict exists $new_cell_set $name]} {
+        continue
+    }
+    if {[$before getWidth] == [$after getWidth]} {
+        incr swapped
+        continue
+    }
+    regexp {_ASAP7_75t_(\w+)$} [$after getName] -> flavour
+    regsub {_ASAP7_75t_\w+$} [$before getName] "_ASAP7_75t_$flavour" same_size
+    $inst swapMaster [[ord::get_db] findMaster $same_size]
+    incr reverted
 }
+utl::info ECO 7 "Repair: old cells $swapped swapped in flavour, $reverted given their old size back."
 mark_new $added
 place_new_cells
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
 }
 set touched [changed_nets $pins_before]
 utl::info ECO 5 "Repair: [llength $added] cells added, [llength $touched] nets touched, [destroy_wires $touched] had wires."
+global_route -start_incremental
+mark_dirty $touched
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_slack "repaired"
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
 save 2_repair
