@@ -2,6 +2,7 @@
 
 BENCH_DIR := build/bench
 BENCH_PERIOD_NS := 0.941
+BENCH_JOBS ?= 3
 BENCH_SOURCES := tb/psc_tb.sv $(wildcard rtl/*.v) tb/models/fakeram_256x64.v tb/models/icg_model.v
 
 # The same list stands as the bench plusargs in design.json
@@ -23,7 +24,7 @@ BENCH_RUNS := \
 
 $(BENCH_DIR)/obj/Vpsc_tb: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -j 0 --top-module psc_tb -Mdir $(BENCH_DIR)/obj \
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module psc_tb -Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when its last bench line is BENCH PASS and no BENCH FAIL came before it

@@ -568,6 +568,205 @@ module psc_tb;
     end
   end
 
+  // SRAM use
+  // The macro model logs each enabled cycle. Every enable must be either the write
+  // of the next input beat, at the banks and addresses of the plan's row store
+  // layout, or a read of a word that the refill schedule still has to read. A frame
+  // 0 word is read once for its own row and once for each neighbouring row of its
+  // strip, and every other word once.
+  // Accesses left over from traffic before a reset reach the macros until the units'
+  // own reset has acted, so each reset starts the count again after edge D0+2. The
+  // first transfer after reset can come at that edge, and its writes come cycles
+  // later. Nothing is judged before the first reset.
+  localparam integer STORE_WORDS = 2048;
+
+  integer bank_of [0:63];
+  integer log_seen = 0;
+  reg store_checked = 1'b0;
+  reg [1:0] reads_due [0:STORE_WORDS-1];
+  reg [13:0] beats_unwritten [$];
+  integer input_row = 0;
+  integer row_position = 0;
+  reg [1:0] frame_zero_neighbours = 2'd0;
+  integer store_writes = 0;
+  integer store_reads = 0;
+
+  initial begin : store_setup
+    integer i;
+    for (i = 0; i < 64; i = i + 1)
+      bank_of[i] = -2;
+    for (i = 0; i < STORE_WORDS; i = i + 1)
+      reads_due[i] = 2'd0;
+  end
+
+  // Banks are told apart by the generate index in the instance name, which a
+  // netlist keeps inside its escaped names.
+  function automatic integer bank_in_name(input string name);
+    integer i;
+    integer j;
+    for (i = 0; i + 8 <= name.len(); i = i + 1)
+      if (name.substr(i, i + 7) == "gen_bank")
+        for (j = i + 8; j < name.len(); j = j + 1)
+          if (name[j] >= "0" && name[j] <= "7")
+            return name[j] - "0";
+    return -1;
+  endfunction
+
+  function automatic string word_name(input integer bank, input [7:0] address);
+    integer frame;
+    frame = address[6:3];
+    return $sformatf("bank %0d address %0d (row slot %0d, frame %0d, word %0d)", bank, address,
+                     2 * address[7] + bank / 4, frame,
+                     4 * address[2:0] + ((bank - frame - address[7]) & 3));
+  endfunction
+
+  // Pixel beats in input order, with row slot, frame and beat of the row's frame
+  always @(posedge clk) begin : input_beats
+    integer which;
+    reg [1:0] neighbours;
+
+    which = edge_case(cycle);
+    if (s_axis_tvalid && s_axis_tready && (which == PRE || which == MAIN) && !s_axis_tuser[4]) begin
+      neighbours = frame_zero_neighbours;
+      if (row_position == 0) begin
+        neighbours = !s_axis_tuser[5] + !s_axis_tuser[6];
+        frame_zero_neighbours = neighbours;
+      end
+      beats_unwritten.push_back({neighbours, input_row[1:0], s_axis_tuser[3:0], 2'b00, row_position[3:0]});
+      if (s_axis_tlast) begin
+        input_row = input_row + 1;
+        row_position = 0;
+      end else begin
+        row_position = row_position + 1;
+      end
+    end
+  end
+
+  task automatic store_read(input integer bank, input [7:0] address);
+    integer word;
+    word = 256 * bank + address;
+    store_reads = store_reads + 1;
+    if (reads_due[word] == 0)
+      fail($sformatf("SRAM read at edge %0d of %s, which has no read due", cycle - 1,
+                     word_name(bank, address)));
+    else
+      reads_due[word] = reads_due[word] - 1;
+  endtask
+
+  task automatic store_write(input integer count, input integer bank_a, input [7:0] address_a,
+                             input integer bank_b, input [7:0] address_b);
+    reg [13:0] beat;
+    reg [1:0] row;
+    reg [3:0] frame;
+    integer half;
+    integer word;
+    integer bank [0:1];
+    reg [7:0] address [0:1];
+
+    store_writes = store_writes + count;
+    if (beats_unwritten.size() == 0) begin
+      fail($sformatf("%0d SRAM writes at edge %0d with no input beat left to write", count, cycle - 1));
+      return;
+    end
+    beat = beats_unwritten.pop_front();
+    row = beat[11:10];
+    frame = beat[9:6];
+    for (half = 0; half < 2; half = half + 1) begin
+      word = 2 * beat[3:0] + half;
+      bank[half] = 4 * row[0] + ((frame + word + row[1]) & 3);
+      address[half] = {row[1], frame, word[4:2]};
+    end
+    if (count != 2 || !((bank_a == bank[0] && address_a == address[0] && bank_b == bank[1] && address_b == address[1])
+                        || (bank_a == bank[1] && address_a == address[1] && bank_b == bank[0] && address_b == address[0]))) begin
+      fail($sformatf("SRAM writes at edge %0d: %0d words, the first at bank %0d address %0d, where frame %0d beat %0d of row slot %0d goes to %s and %s",
+                     cycle - 1, count, bank_a, address_a, frame, beat[3:0], row,
+                     word_name(bank[0], address[0]), word_name(bank[1], address[1])));
+      return;
+    end
+    for (half = 0; half < 2; half = half + 1) begin
+      word = 256 * bank[half] + address[half];
+      if (reads_due[word] != 0)
+        fail($sformatf("SRAM write at edge %0d over %s, which still has %0d reads due", cycle - 1,
+                       word_name(bank[half], address[half]), reads_due[word]));
+      reads_due[word] = frame == 0 ? 1 + beat[13:12] : 1;
+    end
+  endtask
+
+  // Runs after the edge, so that every macro has logged it
+  always @(negedge clk) begin : store_use
+    integer entry;
+    integer place;
+    integer bank;
+    integer writes;
+    integer write_bank [0:1];
+    reg [7:0] write_address [0:1];
+    integer i;
+
+    if (fakeram_256x64_pins::logged - log_seen > fakeram_256x64_pins::LOG_SIZE)
+      fail("the SRAM access log overflowed");
+    writes = 0;
+    for (entry = log_seen; entry < fakeram_256x64_pins::logged; entry = entry + 1) begin
+      place = entry % fakeram_256x64_pins::LOG_SIZE;
+      i = fakeram_256x64_pins::log_instance[place] % 64;
+      if (bank_of[i] == -2) begin
+        bank_of[i] = bank_in_name(fakeram_256x64_pins::instance_name[i]);
+        if (bank_of[i] < 0)
+          fail({"no bank in SRAM instance name ", fakeram_256x64_pins::instance_name[i]});
+      end
+      bank = bank_of[i];
+      if (store_checked && bank >= 0) begin
+        if (fakeram_256x64_pins::log_write[place]) begin
+          if (writes < 2) begin
+            write_bank[writes] = bank;
+            write_address[writes] = fakeram_256x64_pins::log_address[place];
+          end
+          writes = writes + 1;
+        end else begin
+          store_read(bank, fakeram_256x64_pins::log_address[place]);
+        end
+      end
+    end
+    log_seen = fakeram_256x64_pins::logged;
+    if (writes == 1)
+      store_write(1, write_bank[0], write_address[0], -1, 8'd0);
+    else if (writes > 0)
+      store_write(writes, write_bank[0], write_address[0], write_bank[1], write_address[1]);
+
+    if (cycle == reset_end + 3) begin
+      for (i = 0; i < STORE_WORDS; i = i + 1)
+        reads_due[i] = 2'd0;
+      beats_unwritten.delete();
+      input_row = 0;
+      row_position = 0;
+      store_writes = 0;
+      store_reads = 0;
+      store_checked = 1'b1;
+    end
+  end
+
+  task automatic finish_store;
+    integer i;
+    integer left;
+    integer first;
+
+    left = 0;
+    first = -1;
+    for (i = 0; i < STORE_WORDS; i = i + 1)
+      if (reads_due[i] != 0) begin
+        left = left + 1;
+        if (first < 0)
+          first = i;
+      end
+    $display("SRAM use: %0d words written, %0d read", store_writes, store_reads);
+    if (!store_checked)
+      fail("the SRAM accesses were never checked");
+    if (beats_unwritten.size() != 0)
+      fail($sformatf("%0d input beats never written to the SRAMs", beats_unwritten.size()));
+    if (left != 0)
+      fail($sformatf("%0d SRAM words still have reads due, the first %s", left,
+                     word_name(first / 256, first % 256)));
+  endtask
+
   // End of run
   task automatic finish_run;
     real rate;
@@ -588,6 +787,7 @@ module psc_tb;
       fail($sformatf("%0d output beats for %0d expected", received[MAIN], out_count[MAIN]));
     if (mismatched > 0)
       fail($sformatf("%0d of %0d output beats differ from the model", mismatched, received[PRE] + received[MAIN]));
+    finish_store();
 
     if (figure_name != "" && received[MAIN] > 1) begin
       rate = 2.0 * received[MAIN] / (last_out_cycle - first_out_cycle + 1);
