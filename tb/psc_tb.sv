@@ -4,18 +4,18 @@
 
 module psc_tb;
 
-  localparam integer DEPTH = 8192;
+  localparam integer DEPTH = 16384;
   localparam integer FIRST_RESET_CYCLES = 8;
   localparam integer QUIET_LIMIT = 2000;
   localparam integer DRAIN_CYCLES = 200;
   localparam integer REPORT_LIMIT = 8;
   localparam integer MESSAGE_LIMIT = 24;
 
-  // Case selectors
+  // A run sends up to four cases, with a reset between each two, numbered from 1
+  // in the order sent
+  localparam integer MOST_CASES = 4;
   localparam integer NONE = 0;
-  localparam integer PRE = 1;
-  localparam integer MAIN = 2;
-  localparam integer BARRED = 3;
+  localparam integer BARRED = -1;
 
   // Case lines are read 48 digits wide so that a line longer than its format shows
   // up as bits above the format, because $readmemh truncates a long line silently.
@@ -24,8 +24,11 @@ module psc_tb;
   // Run options
   string test_name;
   string pre_name;
+  string then_name;
+  string then_pre_name;
   string ready_mode;
   string figure_name;
+  string then_figure_name;
   real period_ns;
   integer seed;
   integer ready_pct;
@@ -34,6 +37,8 @@ module psc_tb;
   integer reset_cycles;
   integer stall_after;
   integer stall_cycles;
+  integer then_reset_after;
+  integer then_reset_cycles;
   integer timeout_cycles;
   reg steady_input;
 
@@ -73,11 +78,20 @@ module psc_tb;
   // Case store
   reg [191:0] in_line [0:DEPTH-1];
   reg [191:0] out_line [0:DEPTH-1];
-  integer in_base [PRE:MAIN];
-  integer in_count [PRE:MAIN];
-  integer out_base [PRE:MAIN];
-  integer out_count [PRE:MAIN];
-  string case_name [PRE:MAIN];
+  integer in_base [1:MOST_CASES];
+  integer in_count [1:MOST_CASES];
+  integer out_base [1:MOST_CASES];
+  integer out_count [1:MOST_CASES];
+  string case_name [1:MOST_CASES];
+  integer cases = 0;
+
+  // How each case ends: cut by a reset after some input beats or after an output
+  // stall, or else run to its last output beat and drained
+  integer cut_after [1:MOST_CASES];
+  integer cut_stall_after [1:MOST_CASES];
+  integer cut_stall_cycles [1:MOST_CASES];
+  integer next_reset_cycles [1:MOST_CASES];
+  string case_figure [1:MOST_CASES];
 
   // Run state, written with nonblocking assignments so that every block sees
   // the values from before the edge
@@ -85,17 +99,16 @@ module psc_tb;
   integer reset_start = 0;
   integer reset_end = FIRST_RESET_CYCLES;
   integer case_before = NONE;
-  integer case_after = MAIN;
-  reg mid_reset_done = 1'b0;
+  integer case_after = 1;
   reg stalling = 1'b0;
   integer stall_count = 0;
   integer blocked_cycles = 0;
   reg draining = 1'b0;
   integer drain_left = 0;
-  integer accepted [PRE:MAIN];
-  integer received [PRE:MAIN];
-  integer first_out_cycle = 0;
-  integer last_out_cycle = 0;
+  integer accepted [1:MOST_CASES];
+  integer received [1:MOST_CASES];
+  integer first_out_cycle [1:MOST_CASES];
+  integer last_out_cycle [1:MOST_CASES];
   integer input_held_cycles = 0;
   integer first_held_cycle = 0;
 
@@ -124,8 +137,12 @@ module psc_tb;
     $finish;
   endtask
 
+  function automatic reg is_cut(input integer which);
+    return cut_after[which] >= 0 || cut_stall_after[which] >= 0;
+  endfunction
+
   function automatic string label(input integer which);
-    return which == PRE ? {case_name[PRE], " (before reset)"} : case_name[MAIN];
+    return is_cut(which) ? {case_name[which], " (before reset)"} : case_name[which];
   endfunction
 
   // Random sources, seeded from +seed so that a run repeats exactly
@@ -141,14 +158,31 @@ module psc_tb;
   endfunction
 
   // Case loading
-  task automatic load_case(input integer which, input string name,
-                           input integer in_start, input integer out_start);
+  task automatic load_case(input string name, input integer cut, input integer stall,
+                           input integer stall_length, input integer reset_length,
+                           input string figure);
     string file;
+    integer which;
+    integer in_start;
+    integer out_start;
     integer i;
 
+    in_start = 0;
+    out_start = 0;
+    if (cases > 0) begin
+      in_start = in_base[cases] + in_count[cases];
+      out_start = out_base[cases] + out_count[cases];
+    end
+    cases = cases + 1;
+    which = cases;
     case_name[which] = name;
     in_base[which] = in_start;
     out_base[which] = out_start;
+    cut_after[which] = cut;
+    cut_stall_after[which] = stall;
+    cut_stall_cycles[which] = stall_length;
+    next_reset_cycles[which] = reset_length;
+    case_figure[which] = figure;
 
     file = {"tests/cases/", name, ".in.hex"};
     $readmemh(file, in_line, in_start);
@@ -189,20 +223,30 @@ module psc_tb;
       in_line[i] = EMPTY_LINE;
       out_line[i] = EMPTY_LINE;
     end
-    for (i = PRE; i <= MAIN; i = i + 1) begin
+    for (i = 1; i <= MOST_CASES; i = i + 1) begin
       in_base[i] = 0;
       in_count[i] = 0;
       out_base[i] = 0;
       out_count[i] = 0;
       accepted[i] = 0;
       received[i] = 0;
+      first_out_cycle[i] = 0;
+      last_out_cycle[i] = 0;
       case_name[i] = "";
+      cut_after[i] = -1;
+      cut_stall_after[i] = -1;
+      cut_stall_cycles[i] = 0;
+      next_reset_cycles[i] = 0;
+      case_figure[i] = "";
     end
 
     test_name = "";
     pre_name = "";
+    then_name = "";
+    then_pre_name = "";
     ready_mode = "always";
     figure_name = "";
+    then_figure_name = "";
     period_ns = 0.941;
     seed = 1;
     ready_pct = 50;
@@ -211,12 +255,17 @@ module psc_tb;
     reset_cycles = 4;
     stall_after = -1;
     stall_cycles = 600;
+    then_reset_after = -1;
+    then_reset_cycles = 4;
     timeout_cycles = 0;
     steady_input = $test$plusargs("steady_input");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("pre=%s", pre_name));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("then_pre=%s", then_pre_name));
     void'($value$plusargs("ready=%s", ready_mode));
     void'($value$plusargs("figure=%s", figure_name));
+    void'($value$plusargs("then_figure=%s", then_figure_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("gap_pct=%d", gap_pct));
@@ -224,6 +273,8 @@ module psc_tb;
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("stall_after=%d", stall_after));
     void'($value$plusargs("stall_cycles=%d", stall_cycles));
+    void'($value$plusargs("then_reset_after=%d", then_reset_after));
+    void'($value$plusargs("then_reset_cycles=%d", then_reset_cycles));
     void'($value$plusargs("timeout=%d", timeout_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
 
@@ -235,21 +286,32 @@ module psc_tb;
       fail("+reset_cycles must be at least 1");
     if (pre_name != "" && reset_after < 0 && stall_after < 0)
       fail("+pre needs +reset_after or +stall_after");
+    if (then_reset_cycles < 1)
+      fail("+then_reset_cycles must be at least 1");
+    if (then_pre_name != "" && (then_name == "" || then_reset_after < 0))
+      fail("+then_pre needs +then and +then_reset_after");
+    if (then_figure_name != "" && then_name == "")
+      fail("+then_figure needs +then");
     if (errors != 0)
       stop_run();
 
-    if (pre_name != "") begin
-      load_case(PRE, pre_name, 0, 0);
-      load_case(MAIN, test_name, in_count[PRE], out_count[PRE]);
-      case_after = PRE;
-    end else begin
-      load_case(MAIN, test_name, 0, 0);
+    // +pre is cut by a reset, +test runs to the end, and so does +then, after a
+    // reset and after +then_pre if that is given
+    if (pre_name != "")
+      load_case(pre_name, reset_after, stall_after, stall_cycles, reset_cycles, "");
+    load_case(test_name, -1, -1, 0, then_reset_cycles, figure_name);
+    if (then_pre_name != "")
+      load_case(then_pre_name, then_reset_after, -1, 0, then_reset_cycles, "");
+    if (then_name != "")
+      load_case(then_name, -1, -1, 0, 0, then_figure_name);
+    if (errors != 0)
+      stop_run();
+
+    if (timeout_cycles == 0) begin
+      timeout_cycles = 20000;
+      for (i = 1; i <= cases; i = i + 1)
+        timeout_cycles = timeout_cycles + 8 * (in_count[i] + out_count[i]);
     end
-    if (errors != 0)
-      stop_run();
-
-    if (timeout_cycles == 0)
-      timeout_cycles = 20000 + 8 * (in_count[PRE] + in_count[MAIN] + out_count[PRE] + out_count[MAIN]);
     ready_random = xorshift(32'h9e3779b9 ^ seed);
     gap_random = xorshift(32'h7f4a7c15 ^ (seed * 3));
 
@@ -300,9 +362,11 @@ module psc_tb;
 
   // Reset and run control
   always @(posedge clk) begin : control
+    integer current;
     reg trigger;
 
     cycle <= cycle + 1;
+    current = case_after;
 
     if (cycle == reset_end - 1)
       rst_n <= 1'b1;
@@ -311,46 +375,55 @@ module psc_tb;
       blocked_cycles <= blocked_cycles + 1;
     if (stalling)
       stall_count <= stall_count + 1;
-    if (pre_name != "" && !mid_reset_done && !stalling && stall_after >= 0
-        && edge_case(cycle) == PRE && received[PRE] >= stall_after)
+    if (!stalling && cut_stall_after[current] >= 0 && edge_case(cycle) == current
+        && received[current] >= cut_stall_after[current])
       stalling <= 1'b1;
 
+    // Cut in mid-traffic
     trigger = 1'b0;
-    if (pre_name != "" && !mid_reset_done && edge_case(cycle) == PRE) begin
-      if (reset_after >= 0 && accepted[PRE] >= reset_after)
+    if (edge_case(cycle) == current) begin
+      if (cut_after[current] >= 0 && accepted[current] >= cut_after[current])
         trigger = 1'b1;
-      if (stall_after >= 0 && stalling && stall_count >= stall_cycles)
+      if (cut_stall_after[current] >= 0 && stalling && stall_count >= cut_stall_cycles[current])
         trigger = 1'b1;
-    end
-    if (trigger) begin
-      if (stall_after >= 0 && blocked_cycles == 0)
-        fail("the input was never held off while the output was stalled");
-      $display("reset at cycle %0d after %0d input and %0d output beats of %s",
-               cycle + 1, accepted[PRE], received[PRE], pre_name);
-      rst_n <= 1'b0;
-      reset_start <= cycle + 1;
-      reset_end <= cycle + 1 + reset_cycles;
-      case_before <= PRE;
-      case_after <= MAIN;
-      mid_reset_done <= 1'b1;
-      stalling <= 1'b0;
     end
 
-    if (!draining && edge_case(cycle) == MAIN && accepted[MAIN] == in_count[MAIN]
-        && received[MAIN] >= out_count[MAIN]) begin
+    // Drained after its last output beat
+    if (!draining && edge_case(cycle) == current && !is_cut(current)
+        && accepted[current] == in_count[current] && received[current] >= out_count[current]) begin
       draining <= 1'b1;
       drain_left <= DRAIN_CYCLES;
     end
     if (draining) begin
       drain_left <= drain_left - 1;
-      if (drain_left == 0)
-        finish_run();
+      if (drain_left == 0) begin
+        if (current == cases) begin
+          finish_run();
+        end else begin
+          close_case(current);
+          draining <= 1'b0;
+          trigger = 1'b1;
+        end
+      end
+    end
+
+    if (trigger) begin
+      if (cut_stall_after[current] >= 0 && blocked_cycles == 0)
+        fail("the input was never held off while the output was stalled");
+      $display("reset at cycle %0d after %0d input and %0d output beats of %s",
+               cycle + 1, accepted[current], received[current], case_name[current]);
+      rst_n <= 1'b0;
+      reset_start <= cycle + 1;
+      reset_end <= cycle + 1 + next_reset_cycles[current];
+      case_before <= current;
+      case_after <= current + 1;
+      stalling <= 1'b0;
     end
 
     if (cycle >= timeout_cycles) begin
       fail($sformatf("watchdog after %0d cycles, %0d of %0d input and %0d of %0d output beats of %s",
-                     cycle, accepted[MAIN], in_count[MAIN], received[MAIN], out_count[MAIN],
-                     case_name[MAIN]));
+                     cycle, accepted[current], in_count[current], received[current], out_count[current],
+                     case_name[current]));
       stop_run();
     end
   end
@@ -378,6 +451,15 @@ module psc_tb;
       end
     end else if (drive_case != NONE) begin
       if (s_axis_tvalid && s_axis_tready) begin
+        // A first beat offered with no idle must be taken at D0+2, the first edge
+        // at which the interface allows a transfer after reset
+        if (drive_index == 0) begin
+          $display("first beat of %s taken at edge %0d, D0+%0d", label(drive_case), cycle,
+                   cycle - reset_end);
+          if (idle_of(drive_case, 0) == 0 && gap_pct == 0 && cycle != reset_end + 2)
+            fail($sformatf("first beat of %s taken at edge %0d, not at D0+2 (edge %0d)",
+                           label(drive_case), cycle, reset_end + 2));
+        end
         accepted[drive_case] <= accepted[drive_case] + 1;
         next = drive_index + 1;
         drive_index <= next;
@@ -521,7 +603,7 @@ module psc_tb;
     held_beat <= {m_axis_tuser, m_axis_tlast, m_axis_tdata};
 
     // Output beats against the model
-    if (m_axis_tvalid && m_axis_tready && (which == PRE || which == MAIN)) begin
+    if (m_axis_tvalid && m_axis_tready && which != NONE && which != BARRED) begin
       index = received[which];
       if (index >= out_count[which]) begin
         fail($sformatf("%s output beat %0d at edge %0d is beyond the %0d expected",
@@ -537,11 +619,9 @@ module psc_tb;
         end
       end
       received[which] <= index + 1;
-      if (which == MAIN) begin
-        if (index == 0)
-          first_out_cycle <= cycle;
-        last_out_cycle <= cycle;
-      end
+      if (index == 0)
+        first_out_cycle[which] <= cycle;
+      last_out_cycle[which] <= cycle;
     end
 
     // Count the cycles in which the input is held off. With +steady_input any such
@@ -626,7 +706,7 @@ module psc_tb;
     reg [1:0] neighbours;
 
     which = edge_case(cycle);
-    if (s_axis_tvalid && s_axis_tready && (which == PRE || which == MAIN) && !s_axis_tuser[4]) begin
+    if (s_axis_tvalid && s_axis_tready && which != NONE && which != BARRED && !s_axis_tuser[4]) begin
       neighbours = frame_zero_neighbours;
       if (row_position == 0) begin
         neighbours = !s_axis_tuser[5] + !s_axis_tuser[6];
@@ -767,13 +847,32 @@ module psc_tb;
                      word_name(first / 256, first % 256)));
   endtask
 
-  // End of run
-  task automatic finish_run;
+  // End of a case that ran to its last beat
+  task automatic close_case(input integer which);
     real rate;
 
     $display("%s: %0d of %0d input beats, %0d of %0d output beats, %0d cycles",
-             case_name[MAIN], accepted[MAIN], in_count[MAIN], received[MAIN], out_count[MAIN],
+             case_name[which], accepted[which], in_count[which], received[which], out_count[which],
              cycle);
+    if (accepted[which] != in_count[which])
+      fail($sformatf("%0d of %0d input beats of %s accepted", accepted[which], in_count[which],
+                     case_name[which]));
+    if (received[which] != out_count[which])
+      fail($sformatf("%0d output beats of %s for %0d expected", received[which], case_name[which],
+                     out_count[which]));
+    finish_store();
+    if (case_figure[which] != "" && received[which] > 1) begin
+      rate = 2.0 * received[which] / (last_out_cycle[which] - first_out_cycle[which] + 1);
+      $display("FIGURE %s %0.3f", case_figure[which], rate);
+    end
+  endtask
+
+  // End of run
+  task automatic finish_run;
+    integer which;
+    integer total;
+
+    close_case(cases);
     if (stall_after >= 0 || ready_mode == "stretch")
       $display("input held off for %0d cycles while the output was stalled", blocked_cycles);
     if (ready_mode == "stretch" && blocked_cycles == 0)
@@ -781,18 +880,11 @@ module psc_tb;
     if (steady_input && input_held_cycles > 0)
       fail($sformatf("s_axis_tready low with TVALID high for %0d cycles from edge %0d, where the input may never wait",
                      input_held_cycles, first_held_cycle));
-    if (accepted[MAIN] != in_count[MAIN])
-      fail($sformatf("%0d of %0d input beats accepted", accepted[MAIN], in_count[MAIN]));
-    if (received[MAIN] != out_count[MAIN])
-      fail($sformatf("%0d output beats for %0d expected", received[MAIN], out_count[MAIN]));
+    total = 0;
+    for (which = 1; which <= cases; which = which + 1)
+      total = total + received[which];
     if (mismatched > 0)
-      fail($sformatf("%0d of %0d output beats differ from the model", mismatched, received[PRE] + received[MAIN]));
-    finish_store();
-
-    if (figure_name != "" && received[MAIN] > 1) begin
-      rate = 2.0 * received[MAIN] / (last_out_cycle - first_out_cycle + 1);
-      $display("FIGURE %s %0.3f", figure_name, rate);
-    end
+      fail($sformatf("%0d of %0d output beats differ from the model", mismatched, total));
     $display("FIGURE cycles %0d", cycle);
     stop_run();
   endtask
