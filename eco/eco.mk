@@ -16,3 +16,5 @@ $(BLACK_DIR)/source.key: stage_inputs
 	  rm -rf $(BLACK_DIR)/rtl $(BLACK_DIR)/tb && cp -r rtl tb $(BLACK_DIR)/ && \
 	  for patch in $(BLACK_PATCHES); do patch -s -p1 -d $(BLACK_DIR) < $$patch || exit 1; done && \
 	  mv $@.new $@; fi
+
+include eco/bench.mk
