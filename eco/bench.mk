@@ -4,12 +4,13 @@ BLACK_BENCH_DIR := $(BLACK_DIR)/bench
 
 .PHONY: black-bench
 
+BLACK_BENCH_MODELS := tb/models/fakeram_256x64.v tb/models/icg_model.v
+
 # Rebuilt only when black-rtl writes a new copy, since the key keeps its date otherwise
-$(BLACK_BENCH_DIR)/obj/Vpsc_tb: $(BLACK_DIR)/source.key
+$(BLACK_BENCH_DIR)/obj/Vpsc_tb: $(BLACK_DIR)/source.key $(BLACK_BENCH_MODELS)
 	mkdir -p $(BLACK_BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module psc_tb -Mdir $(BLACK_BENCH_DIR)/obj \
-	  $(BLACK_DIR)/tb/psc_tb.sv $(BLACK_DIR)/rtl/*.v $(BLACK_DIR)/tb/models/fakeram_256x64.v \
-	  $(BLACK_DIR)/tb/models/icg_model.v > $(BLACK_BENCH_DIR)/build.log 2>&1 \
+	  $(BLACK_DIR)/tb/psc_tb.sv $(BLACK_DIR)/rtl/*.v $(BLACK_BENCH_MODELS) > $(BLACK_BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BLACK_BENCH_DIR)/build.log; exit 1; }
 
 # The runs are the plusargs of eco/design.json, judged as the bench target judges them
