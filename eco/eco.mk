@@ -69,3 +69,5 @@ $(BLACK_DIR)/2_repair.odb: $(BLACK_DIR)/patch.key $(BLACK_DIR)/synth.odb $(BLOCK
 	  || { tail -20 $(BLACK_DIR)/patch.log; exit 1; }
 	tail -1 $(BLACK_DIR)/patch.log
 	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/patch.tcl) RUN_LOG_NAME_STEM=eco_1_patch
+
+include eco/bench.mk
