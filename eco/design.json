@@ -46,7 +46,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=black_workload +figure=pixels_per_cycle_black +steady_input +then=workload +then_figure=pixels_per_cycle",
+      "+test=black_workload +figure=pixels_per_cycle +steady_input +then=workload",
       "+test=four_frame +figure=pixels_per_cycle_four",
       "+test=black_select1 +then=switch",
       "+test=long_stall +ready=stretch +seed=3",
@@ -73,7 +73,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_pixels_per_cycle_black",
+    "figure": "bench_pixels_per_cycle",
     "claimed": null
   },
   "lineage": {

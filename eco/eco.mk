@@ -71,3 +71,30 @@ $(BLACK_DIR)/2_repair.odb: $(BLACK_DIR)/patch.key $(BLACK_DIR)/synth.odb $(BLOCK
 	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/patch.tcl) RUN_LOG_NAME_STEM=eco_1_patch
 
 include eco/bench.mk
+
+# Detailed route and fill
+$(BLACK_DIR)/route.odb: $(BLACK_DIR)/route.key $(BLACK_DIR)/2_repair.odb
+	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ROUTE)) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_route
+	cp $(BLACK_RESULTS)/5_route.odb $@
+	cp $(BLACK_RESULTS)/5_route.sdc $(BLACK_DIR)/route.sdc
+
+# Timing ECO on the extracted wires, with release 1.0's own scripts
+$(BLACK_DIR)/eco.odb: $(BLACK_DIR)/eco.key $(BLACK_DIR)/route.odb
+	cp $(BLACK_DIR)/route.odb $(BLACK_RESULTS)/5_route.odb
+	cp $(BLACK_DIR)/route.sdc $(BLACK_RESULTS)/5_route.sdc
+	PSC_EXTRACT_STEM=5_route $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
+	$(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(BLACK_RESULTS)/5_4_eco.odb $@
+	cp $(BLACK_RESULTS)/5_4_eco.sdc $(BLACK_DIR)/eco.sdc
+
+# Final report and GDS
+$(BLACK_DIR)/final.odb: $(BLACK_DIR)/final.key $(BLACK_DIR)/eco.odb
+	cp $(BLACK_DIR)/eco.odb $(BLACK_RESULTS)/6_1_fill.odb
+	cp $(BLACK_DIR)/eco.sdc $(BLACK_RESULTS)/6_1_fill.sdc
+	cp $(BLACK_DIR)/eco.sdc $(BLACK_RESULTS)/6_final.sdc
+	$(call BLACK_ORFS,$(THREADS_FINISH)) do-6_report do-gds
+	cp $(BLACK_RESULTS)/6_final.odb $@
+	cp $(BLACK_RESULTS)/6_final.gds $(BLACK_DIR)/final.gds
+	cp $(BLACK_RESULTS)/6_final.v $(BLACK_DIR)/final.v
+	cp $(BLACK_RESULTS)/6_final.spef $(BLACK_DIR)/final.spef
+	cp $(BLACK_RESULTS)/6_final.sdc $(BLACK_DIR)/final.sdc

@@ -225,6 +225,7 @@ proc tap_old_nets {} {
         }
         [$tap findITerm A] connect $net
         [$tap findITerm Y] connect $output
+        dict set ::new_net_set "${name}_net" 1
         lappend taps $name
     }
     lappend ::new_cells {*}$taps
