@@ -187,11 +187,13 @@ class Case:
             beats.append(model.frame_beat(frame, gain, offset))
         return beats
 
-    def strip(self, scene, rows, top=0, idle=None, inserts=None, junk=False):
+    def strip(self, scene, rows, top=0, idle=None, inserts=None, junk=False,
+              hold_first=False):
         """Rows of one strip, with optional gaps and configuration beats.
 
         idle(r, position) gives the gap before a pixel beat, and
         inserts[(r, position)] lists configuration beats sent ahead of it.
+        hold_first sets strip_first on every beat of the first row, as a DMA may.
         """
         idle = idle or (lambda r, position: 0)
         inserts = inserts or {}
@@ -200,9 +202,10 @@ class Case:
             if first:
                 self.settings = model.StripRegisters(**vars(self.pending))
                 self.strips.append((self.settings, rows))
-            self.row(scene, r, top + r, first, last, idle, inserts, junk)
+            self.row(scene, r, top + r, first, last, idle, inserts, junk,
+                     hold_first and first)
 
-    def row(self, scene, r, scene_row, first, last, idle, inserts, junk):
+    def row(self, scene, r, scene_row, first, last, idle, inserts, junk, hold_first):
         frames = self.settings.frames
         for position in range(frames * model.BEATS_PER_FRAME):
             for beat in inserts.get((r, position), []):
@@ -225,6 +228,8 @@ class Case:
                 data |= self.rng.getrandbits(16) << 112
                 if position:
                     tuser |= self.rng.getrandbits(2) << 5
+            if hold_first:
+                tuser |= model.TUSER_STRIP_FIRST
             tlast = int(position == frames * model.BEATS_PER_FRAME - 1)
             self.beats.append((idle(r, position), data, tuser, tlast))
 
@@ -445,49 +450,70 @@ LEVELS_CLOSE = (1010, 1003, 997, 1021)
 
 
 def black_phases():
-    """Both modes under every Bayer phase, with mode writes between strips."""
+    """Both modes under every Bayer phase, with mode writes between strips and inside
+    them.
+
+    Every strip carries random strip bits on the beats after the first of a row,
+    and strip 4 holds strip_first over its whole first row, so a beat that takes
+    these bits for a strip start picks up a pending phase written inside the strip.
+    """
     case = Case('black_phases', 9, channels=True)
     rng = case.rng
     movers = [Mover(70, 0, 10, 2, 2.0, 0.0, (9000.0, 3000.0, 12000.0))]
     case.config(model.mode_beat(1, 0), model.black_levels_beat(*LEVELS),
                 *case.frame_gains(16), model.agreement_beat(300, 40, 1, 5))
-    case.strip(ShadowScene(rng, 0.0, movers), rows=2)
+    case.strip(ShadowScene(rng, 0.0, movers), rows=2, junk=True)
 
     # Written at once after the last beat, while the lanes still work on strip 0
     case.config(model.mode_beat(0, 1))
     # Strip 2's mode, written inside the last row of strip 1
     inserts = {(1, 30): [model.mode_beat(1, 2)]}
-    case.strip(ShadowScene(rng, 3.0, movers), rows=2, top=2, inserts=inserts)
-    case.strip(ShadowScene(rng, -3.0, movers), rows=2, top=4)
+    case.strip(ShadowScene(rng, 3.0, movers), rows=2, top=2, inserts=inserts, junk=True)
+    case.strip(ShadowScene(rng, -3.0, movers), rows=2, top=4, junk=True)
 
     # Three rows, so that a row count running on across strips would start strip 4
     # on an odd row
     case.config(model.mode_beat(0, 3))
-    case.strip(ShadowScene(rng, 5.0, movers), rows=3, top=6)
+    case.strip(ShadowScene(rng, 5.0, movers), rows=3, top=6, junk=True)
 
     # Strip 5's mode, written after the first beat of strip 4
     case.config(model.mode_beat(0, 0), model.black_levels_beat(*LEVELS_LOW_BLUE))
-    inserts = {(0, 1): [model.mode_beat(1, 1)]}
-    case.strip(ShadowScene(rng, -5.0, movers), rows=2, top=9, inserts=inserts)
-    case.strip(ShadowScene(rng, 1.0, movers), rows=2, top=11)
+    inserts = {(0, 1): [model.mode_beat(1, 1)], (0, 40): [model.mode_beat(1, 3)],
+               (1, 7): [model.mode_beat(1, 1)]}
+    case.strip(ShadowScene(rng, -5.0, movers), rows=2, top=9, inserts=inserts, junk=True,
+               hold_first=True)
+    case.strip(ShadowScene(rng, 1.0, movers), rows=2, top=11, junk=True)
 
     case.config(model.mode_beat(1, 3))
-    case.strip(ShadowScene(rng, -1.0, movers), rows=2, top=13)
+    case.strip(ShadowScene(rng, -1.0, movers), rows=2, top=13, junk=True)
     case.config(model.mode_beat(0, 2))
-    case.strip(ShadowScene(rng, 2.0, movers), rows=2, top=15)
+    case.strip(ShadowScene(rng, 2.0, movers), rows=2, top=15, junk=True)
     return case
 
 
+def ignored_beat(select, levels):
+    """Configuration beat of an unused select, with the four level fields filled."""
+    data, tuser, tlast = model.black_levels_beat(*levels)
+    return (data & ~15 | select, tuser, tlast)
+
+
 def black_midframe():
-    """Level writes between two beats of one frame, with every ignored field filled."""
+    """Level writes between two beats of one frame, with every ignored field filled.
+
+    Selects 5, 6 and 7, which the block ignores, sit between pixel beats with
+    levels in the fields that select 4 would take.
+    """
     case = Case('black_midframe', 10, channels=True)
     rng = case.rng
     movers = [Mover(100, 0, 8, 3, -1.5, 0.0, (2000.0, 11000.0, 6000.0))]
     case.config(model.mode_beat(1, 2), model.black_levels_beat(*LEVELS),
                 *case.frame_gains(16), junk=True)
     inserts = {
+        (0, 2 * 16 + 4): [ignored_beat(5, LEVELS_LOW_BLUE)],
         (0, 5 * 16 + 7): [model.black_levels_beat(*LEVELS_LOW_BLUE)],
+        (0, 11 * 16 + 13): [ignored_beat(6, LEVELS), ignored_beat(7, LEVELS_CLOSE)],
         (1, 3): [model.black_levels_beat(*LEVELS_CLOSE)],
+        (1, 6 * 16): [ignored_beat(7, LEVELS_LOW_BLUE), ignored_beat(5, LEVELS)],
         (1, 9 * 16 + 11): [model.black_beat(1500)],
         (2, 14 * 16 + 2): [model.black_beat(800), model.black_levels_beat(*LEVELS)],
     }
@@ -496,6 +522,7 @@ def black_midframe():
     case.config(model.mode_beat(0, 1), junk=True)
     inserts = {
         (0, 2 * 16 + 9): [model.black_levels_beat(*LEVELS_LOW_BLUE)],
+        (0, 3 * 16 + 1): [ignored_beat(6, LEVELS_CLOSE)],
         (1, 60): [model.black_beat(333)],
     }
     case.strip(ShadowScene(rng, 4.0, movers), rows=2, top=3, inserts=inserts, junk=True)
@@ -521,13 +548,14 @@ def black_select1():
 def black_post_reset():
     """Select 4 as the first beat after a reset.
 
-    The first strip runs in the reset mode, and gains and offsets keep their reset
-    values throughout.
+    The first strip runs at a non-zero phase, so that a first beat that missed
+    its strip start would take the reset phase and parity and show it. Gains and
+    offsets keep their reset values throughout.
     """
     case = Case('black_post_reset', 12, channels=True)
     rng = case.rng
     movers = [Mover(40, 0, 10, 3, 2.5, 0.0, (12000.0, 600.0, 3000.0))]
-    case.config(model.black_levels_beat(*LEVELS_LOW_BLUE))
+    case.config(model.black_levels_beat(*LEVELS_LOW_BLUE), model.mode_beat(0, 1))
     case.strip(ShadowScene(rng, 2.0, movers), rows=3)
 
     case.config(model.mode_beat(1, 3))
