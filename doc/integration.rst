@@ -114,6 +114,13 @@ that samples ``rst_n`` high.
 The choice between four and sixteen frames, and every other setting, arrives
 in band in configuration beats, so no pin changes with it.
 
+Release 1.1 decodes select 4, the black levels of the four colour channels
+(interface document, section Configuration beats), which release 1.0 ignores. A
+select 1 write now sets all four levels, so a stream that writes no select 4 beat
+gives the same output from both releases. A stream that carries a select 4 beat
+can give different output, so the software that configures the block must know
+which release it drives.
+
 Scan shift is selected by ``scan_en`` high. Sign-off times each mode with
 ``scan_en`` held, low in function mode and high in shift mode, so a change of
 ``scan_en`` is not signed off. The flow timed ``scan_en`` as a free input at 941 ps

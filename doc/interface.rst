@@ -105,9 +105,11 @@ Select  Register      Bits       Field                                      Rese
 ======  ============  =========  =========================================  =============  ========
 
 Select 1 and select 4 write the same four levels. A select 1 write sets all four to
-its one value, so a stream written for a single black level gives the same output
-on both releases. Release 1.0 (commit b1f85e8) has that single level only and
-ignores select 4 like the other unused selects.
+its one value, so a stream that writes no select 4 beat gives the same output on
+both releases. Release 1.0 (commit b1f85e8) has that single level only and ignores
+select 4 like the other unused selects. A stream that carries a select 4 beat can
+therefore give different output on the two releases, because release 1.0 keeps
+its one level where release 1.1 takes the four new ones.
 
 Registers that apply to the stream (black levels, gain and offset) take effect in
 stream order: every pixel beat after the configuration beat uses the new value, and

@@ -66,8 +66,14 @@ different black levels. The channel ``c`` of a sample is the index that
 so 0 is R, 1 is Gr (green on a row with red), 2 is Gb (green on a row with blue)
 and 3 is B. Here ``k = f & 3`` in both modes, ``r`` is the row within the strip and
 ``p`` is the strip's Bayer phase, which the interface defines for every beat,
-including beats that follow a mode write between strips. The half-site offsets of
-the groups do not enter, because every group sees the full pattern.
+including beats that follow a mode write between strips.
+
+The half-site offsets of the groups do not enter. The frame DMA removes only
+whole-site offsets by its addressing (interface document, section Rows and
+strips), so sample ``x`` of frame ``f`` comes from photosite ``(x + k[0], r + k[1])``
+of the sensor whatever the half-site shift of its group, and it sits under that
+photosite's filter. A half-site shift moves the scene over the sensor, never the
+filter over the samples.
 
 Fallback
 ~~~~~~~~
@@ -189,11 +195,35 @@ select 1 write loads all four from bits 29:16. Since ``x[0] = i[0]``, the even
 samples of a beat share one channel and the odd samples another, so ingest picks
 two 14-bit levels a beat, one for the even and one for the odd sites. Each is a
 4:1 select over the four level registers, placed in the input stage ahead of the
-subtraction. It adds a 4:1 select of 14 bits to the input stage's path, which now
-runs from the level registers through the select, the 15-bit subtraction and the
-clamp into the level flops. The select lines are decoded from flops (the frame
-bits, the row flags and the pending phase) through a few gates, and that decode
-adds to the path as well.
+subtraction.
+
+The longest path of the input stage therefore no longer starts at the level
+registers. It starts at the flops that the select lines are decoded from
+(``row_start``, the registered TUSER ``input_user`` with the frame bits and
+``strip_first``, the pending phase ``bayer_phase`` and ``strip_phase``), and runs
+through the channel decode, the buffers of the select lines, the 4:1 select, the
+15-bit subtraction and the clamp into the level flops. We estimated the input
+stage from a mapping of ``psc_ingest`` on its own, with ASAP7 LVT cells at SS,
+ideal clocks, no wires and the 28 ps setup uncertainty:
+
+====================================  ============  ==========
+Path into the level flops             Arrival (ps)  Slack (ps)
+====================================  ============  ==========
+release 1.0, from ``black_level``     660           +241
+release 1.1, from ``row_start``       790           +111
+release 1.1, from ``input_user``      784           +116
+release 1.1, from ``bayer_phase``     769           +132
+release 1.1, from ``strip_phase``     761           +139
+release 1.1, from a level register    616           +284
+====================================  ============  ==========
+
+The change thus costs about 130 ps of the 900 ps that the stage has after
+uncertainty and setup, and leaves about 110 ps for placement and wires. Each
+select line drives the select of four samples of 14 bits, and an unbuffered row
+bit (38 loads on one gate) made the same path fail by 64 ps in the estimate, so
+the ECO's repair must buffer the select lines. These figures are estimates
+without wires, and the routed figures of the same endpoints
+(``gen_sample[*].level``) are given in the ECO's run record, by timing class.
 
 The select needs ``r[0]`` and the strip's phase ``p``, which ingest keeps itself:
 
@@ -814,7 +844,8 @@ die    (0, 0) to (139.05, 222.48)               139.05 x 222.48
 core   (2.16, 2.16) to (136.89, 220.32)         134.73 x 218.16
 =====  =======================================  ====================
 
-Release 1.1 changes only ingest, to a black level by channel (Ingest). Since the
+Release 1.1 changes ingest and its configuration registers (``psc_ingest`` and
+``psc_config``), to a black level by channel (Ingest). Since the
 macro is with chip integration, the change is made as an ECO on the release 1.0
 layout. ``rtl/`` stays as frozen, and the change is a patch that the build applies
 to a copy of it.
