@@ -81,3 +81,65 @@ again, which that run must catch.
 The bank map was also checked and found sound: it is a bijection, and the two words of
 a beat, the same word of consecutive frames and the two neighbour rows fall in
 different banks.
+
+Release 1.1
+-----------
+
+The release 1.1 change (black level by channel, made as an ECO) was reviewed against
+the requirements and the plan by working concrete cases through the specification,
+the model, the RTL patch and the new cases, and by mutants of the patched RTL run
+on the bench. The cases that held were the interface's worked examples in both
+modes, the channel rule against the plan's colour for every phase, all sixteen
+frames and both row parities, the offsets of frames 4 to 15, a phase change between
+strips while the lanes drain the previous strip, a mode write inside a strip, a
+select 4 write between two beats of one frame, select 1 and select 4 in both orders,
+configuration beats inside a row with TLAST and strip bits set, a ``strip_first``
+row after reset with no mode write, select 4 in the first cycle after a reset in
+mid-traffic, the reset values of the four levels, rows with protocol errors, every
+release 1.0 stream and the sixteen-frame rate with four levels. No finding is high.
+The runs named below are those of the ECO's design file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - medium
+     - The first strip after the mid-traffic reset of ``black_post_reset`` ran in the reset mode (phase 0), and the reset already clears ``strip_phase`` and ``row_parity`` to those values. An RTL whose ``row_start`` is not reset ingests that strip correctly, and the strip's first TLAST sets ``row_start`` again, so the run passed with that bug. With select 4 as the first beat after reset, then a four-frame strip at phase 1, the same bug gives 128 of the run's 743 output beats wrong.
+     - ``black_post_reset`` keeps select 4 as the first beat after reset and follows it with a mode write of phase 1, so its first strip runs at a phase that reset does not give. The mutant that drops the reset of ``row_start`` now fails the run below in all 192 output beats of that strip.
+     - ``+test=black_post_reset +pre=black_workload +reset_after=700 +reset_cycles=1 +then_pre=pre_reset +then_reset_after=400 +then_reset_cycles=1 +then=post_reset``
+   * - B2
+     - medium
+     - The interface ignores ``strip_first`` on every beat but the first of a row, and a DMA may hold it over the whole first row. No case set it on later beats of a strip with a mode write inside. An RTL that takes any beat with ``strip_first`` for a strip start picks up the pending phase there, and it passed every run. A four-frame strip at phase 0 with ``strip_first`` on all 64 beats of row 0 and a mode write of phase 3 before beat 10 gives 82 of 256 output beats wrong.
+     - ``black_phases`` sets random strip bits on every pixel beat but the first of a row, and its strip 4 holds ``strip_first`` over its whole first row, with three mode writes inside the strip. The mutant ``strip_start = input_user[5]`` now fails the run below in 162 output beats, from beat 576 (row 1 of strip 1, after its mode write). The held row alone also catches it, from output beat 1344.
+     - ``+test=black_phases +then=motion_edges``
+   * - B3
+     - low
+     - The interface makes selects 5 to 15 ignored, but no case wrote selects 5 to 7, and ``switch`` writes only 9 and 12. A decode that takes select 5 for select 4 (``select[3:1] == 2``) passed every run. Selects 5, 6 and 7 with the four level fields filled, between pixel beats, make it fail at output beat 0.
+     - ``black_midframe`` sends selects 5, 6 and 7 with levels in the four fields (and random bits in every other field) between pixel beats, in both of its strips. The aliased decode now fails the run below in 348 output beats, from beat 0.
+     - ``+test=black_midframe +then=gaps``
+   * - B4
+     - low
+     - The interface said that a stream written for a single black level gives the same output on both releases. A stream that is legal under release 1.0 and carries a select 4 beat does not: ``four_frame`` with a select 4 beat (Gr field 0x3FFF) before its first pixel beat gives the release 1.0 output on the release 1.0 model and 384 of 384 beats different on the release 1.1 model.
+     - The interface says that a stream which writes no select 4 beat gives the same output, and that one with a select 4 beat can differ. The integration notes state that release 1.1 decodes select 4.
+     - text only
+   * - B5
+     - low
+     - The plan said that the changed input-stage path runs from the level registers through the select, and gave no figure. In a mapping of ``psc_ingest`` alone (LVT at SS, no wires) the worst path starts at ``row_start`` and reaches the level flops at 790 ps (+111 ps), against 660 ps (+241 ps) in release 1.0, and from the level registers only at 616 ps.
+     - The plan names ``row_start``, ``input_user``, the pending phase and ``strip_phase`` as the start of the path, tabulates the estimate and says that it has no wires, and that the select lines must be buffered.
+     - the ECO run record's timing by class (endpoints ``gen_sample[*].level``)
+   * - B6
+     - low
+     - The plan left the half-site offsets out of the channel rule "because every group sees the full pattern". That does not decide the channel: if a group's photosite were ``x + k[0] + 1``, every group would still see the full pattern but every channel would flip.
+     - The plan gives the real reason. The DMA removes only whole-site offsets, so sample ``x`` of frame ``f`` comes from photosite ``(x + k[0], r + k[1])`` whatever the half-site shift of its group.
+     - text only
+   * - B7
+     - low
+     - The plan said that release 1.1 changes only ingest, but the patch also changes ``psc_config``, which the architecture lists as its own unit.
+     - The plan says that release 1.1 changes ingest and its configuration registers (``psc_ingest`` and ``psc_config``).
+     - text only
