@@ -111,6 +111,47 @@ long_stall      16         8          2067/2048     Phase 3. Eight rows use ever
 Every case reaches weights of 0, 16 and values in between. Across the cases the
 fallback is used at both side edges and in the first and last rows of a strip.
 
+Cases of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The black level by channel adds five cases, which run only on the patched RTL. They
+use a scene with a band of sites that runs from below zero to above it, so that the
+raw samples of the band straddle the level of every channel whatever the frame's
+gain and offset. The ``.info`` file counts the black clamp per channel
+(``black_clamp_r`` to ``black_clamp_b``), and each channel is clamped in 180 to 910
+samples of each case. The levels are mostly (600, 900, 1300, 2000) and
+(1700, 450, 1100, 250) for R, Gr, Gb and B, so a sample that takes the level of
+another channel moves by at least 200 before gain. ``black_midframe`` also uses
+levels that lie within 24 of each other.
+
+================  ==========  =========  ============  ================================================
+Case              Mode        Rows       Beats in/out  What it exercises
+================  ==========  =========  ============  ================================================
+black_phases      16, 4, 16,  2, 2, 2,   2653/2624     Both modes in all four phases. Mode writes
+                  4, 4, 16,   3, 2, 2,                 follow a strip at once, sit inside the last row
+                  16, 4       2, 2                     of a strip, and sit inside the first row of
+                                                       strip 4. The three-row strip would start the
+                                                       next strip on an odd row if the row count ran
+                                                       on. Every pixel beat but the first of a row
+                                                       carries random strip bits, and strip 4 holds
+                                                       ``strip_first`` over its whole first row.
+black_midframe    16, 4       3, 2       928/896       Select 4 writes between two beats of one frame,
+                                                       select 1 and select 4 back to back, and the
+                                                       ignored selects 5, 6 and 7 with levels in the
+                                                       four fields, all between pixel beats. Every
+                                                       ignored field is filled, as in ``switch``.
+black_select1     4, 16, 4    2, 2, 2    775/768       Select 1 after select 4 sets the four levels
+                                                       equal again, and select 4 then select 1 back to
+                                                       back leave select 1's level.
+black_post_reset  4, 16       3, 2       707/704       Sent after a reset in mid-traffic, with select 4
+                                                       as its first beat. A mode write of phase 1
+                                                       follows, so the first strip runs at a phase
+                                                       that reset does not give. Gains and offsets
+                                                       keep their reset values.
+black_workload    16          5, 5       2598/2560     The sustained workload of ``workload`` with four
+                                                       distinct levels in each strip, phases 0 and 3.
+================  ==========  =========  ============  ================================================
+
 Bench runs
 ----------
 
@@ -145,7 +186,10 @@ fails on any of these:
 * with ``+steady_input``, any cycle after reset in which TVALID is high and
   ``s_axis_tready`` low. In sixteen-frame mode with the output always ready the
   input goes first on its banks and never waits, so a wait here means lost
-  output cycles (R1).
+  output cycles (R1),
+* a first beat after a reset, offered with no idle and no extra gap, that is not
+  taken at edge D0+2,
+* an SRAM enable that the row store does not owe (SRAM use, below).
 
 After the last expected beat the receiver stays ready for another 200 cycles to
 catch extra beats. A run around a reset in mid-traffic sends a first case, asserts
@@ -153,29 +197,46 @@ catch extra beats. A run around a reset in mid-traffic sends a first case, asser
 Output taken up to the edge after E0 must match the start of the first case's
 expected list, and the second case is checked in full.
 
+A run can also chain up to four cases. The ``+test`` case runs to its end and
+drains, ``rst_n`` is asserted, and the ``+then`` case follows from the first cycle
+after that reset. A ``+then_pre`` case can stand between the two, cut by a reset
+in mid-traffic as ``+pre`` is. Each case is checked as it would be in a run of its
+own, and the first beat of every case after a reset must be taken at D0+2. The
+cases of one run share the bench's store of 16,384 input lines and as many output
+lines. The largest run, ``black_phases`` then ``motion_edges``, needs 6,573 and
+6,528.
+
 The options are plusargs, with ``+period_ns`` (default 0.941) added last.
 
-=======================  ======================================================
-Plusarg                  Meaning
-=======================  ======================================================
-``+test=NAME``           case in ``tests/cases``, or the case after a reset
-``+pre=NAME``            case sent before a reset in mid-traffic
-``+reset_after=N``       assert ``rst_n`` once N beats of the first case are in
-``+stall_after=N``       hold ``m_axis_tready`` low after N output beats of the
-                         first case, then assert ``rst_n`` while it is low
-``+stall_cycles=N``      length of that stall before the reset (default 600)
-``+reset_cycles=N``      edges with ``rst_n`` low in mid-traffic (default 4)
-``+ready=MODE``          ``always`` (default), ``random`` or ``stretch``
-                         (low for 300 to 899 cycles, high for 64 to 511)
-``+ready_pct=N``         share of cycles with ``m_axis_tready`` high in
-                         ``random`` (default 50)
-``+gap_pct=N``           share of input beats given 1 to 8 extra idle cycles
-``+seed=N``              seed of the ready pattern and the extra gaps
-``+figure=NAME``         print ``FIGURE NAME`` with the output pixels per cycle
-                         from the first to the last output beat
-``+timeout=N``           cycle limit (default 20,000 plus 8 per beat)
-``+steady_input``        fail when the input is held off after reset
-=======================  ======================================================
+=========================  ======================================================
+Plusarg                    Meaning
+=========================  ======================================================
+``+test=NAME``             case in ``tests/cases``, or the case after a reset
+``+pre=NAME``              case sent before a reset in mid-traffic
+``+reset_after=N``         assert ``rst_n`` once N beats of the first case are in
+``+stall_after=N``         hold ``m_axis_tready`` low after N output beats of the
+                           first case, then assert ``rst_n`` while it is low
+``+stall_cycles=N``        length of that stall before the reset (default 600)
+``+reset_cycles=N``        edges with ``rst_n`` low in mid-traffic (default 4)
+``+ready=MODE``            ``always`` (default), ``random`` or ``stretch``
+                           (low for 300 to 899 cycles, high for 64 to 511)
+``+ready_pct=N``           share of cycles with ``m_axis_tready`` high in
+                           ``random`` (default 50)
+``+gap_pct=N``             share of input beats given 1 to 8 extra idle cycles
+``+seed=N``                seed of the ready pattern and the extra gaps
+``+figure=NAME``           print ``FIGURE NAME`` with the output pixels per cycle
+                           from the first to the last output beat
+``+timeout=N``             cycle limit (default 20,000 plus 8 per beat)
+``+steady_input``          fail when the input is held off after reset
+``+then=NAME``             case sent after ``+test`` has run to its end and a
+                           reset
+``+then_pre=NAME``         case sent between ``+test`` and ``+then``, cut by a
+                           reset in mid-traffic
+``+then_reset_after=N``    assert ``rst_n`` once N beats of ``+then_pre`` are in
+``+then_reset_cycles=N``   edges with ``rst_n`` low in each reset after ``+test``
+                           (default 4)
+``+then_figure=NAME``      the pixels-per-cycle figure of the ``+then`` case
+=========================  ======================================================
 
 Every run also prints ``FIGURE cycles``. The runs below are those of the sign-off
 configuration. They take well under a second together on the RTL.
@@ -243,6 +304,122 @@ at any edge from the second edge of reset on, or when no beat moves. Given a
 netlist instead, it adds the kit's cell models. We checked that it fails on a bad
 input: a copy of the input write unit with its resets removed leaves
 ``s_axis_tready`` unknown from the tenth edge on.
+
+SRAM use
+~~~~~~~~
+
+The output alone cannot show an SRAM access that changes no pixel, such as a bank
+enabled in a cycle in which it has nothing to do. The testbench therefore checks
+every SRAM enable against the row store layout and the refill order of the plan.
+The macro model (``tb/models/fakeram_256x64.v``) logs the instance, the write
+enable and the address of every cycle with ``ce_in`` high into the package
+``fakeram_256x64_pins``, and the bench reads the log after each edge. It tells the
+banks apart by the ``gen_bank`` index in the instance name, which a netlist keeps
+in its escaped names.
+
+* A write must be the two words of the next input pixel beat, at the banks and
+  addresses that the plan's Row store section gives for its row slot, frame and
+  beat, and in the same cycle.
+* A write gives each of its words reads due. A frame 0 word is owed one read for
+  its own row and one for each neighbouring row inside its strip, and every other
+  word one read.
+* A read must hit a word that is still owed a read, and a write must not land on
+  a word that is still owed one.
+* At the end of a case every input beat must have been written and no read may
+  be owed. The run prints ``SRAM use: N words written, M read``.
+
+Accesses of the traffic before a reset can reach the macros until the units' own
+reset has acted, so the count starts again after edge D0+2 of every reset, and
+nothing is judged before the first reset ends.
+
+Mutants
+~~~~~~~
+
+The sign-off command draws mutants of the release 1.0 RTL and runs the bench on
+each. Release 1.0 left one alive, bank 3's chip enable held at 1, whose extra
+enables only read in idle cycles and change no output. The SRAM use check catches
+it at its first idle enable of bank 3 (``SRAM read ... which has no read due``),
+and the sign-off run names ``four_frame`` as the run that caught it. ``signoff run signoff/psc.toml -j 3
+--only bench,mutants,coverage`` then gave:
+
+==========  ====================================================  =====
+Item        Result                                                Time
+==========  ====================================================  =====
+bench       15 of 15 items passed, pixel rate 1.985 and 0.802     48 s
+coverage    3 of 3 items passed                                   50 s
+mutants     30 of 30 caught (one more proved equivalent, one set  183 s
+            aside), and 20 of 20 in control logic
+==========  ====================================================  =====
+
+The command set aside and redrew 11 mutants by its own rule, each of which changes
+only a RAM's idle pins, unused reads, the order of words or scan mode. The bank 3
+mutant was drawn again and caught.
+
+Runs of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is an ECO. ``make black-rtl`` copies ``rtl/`` and ``tb/`` to
+``build/black`` and applies the patches under ``eco/`` to the copy, of which there
+is one, ``eco/rtl.patch``. ``eco/design.json`` describes the patched copy and lists
+the twelve runs below, and ``make black-bench`` builds the bench on it and runs
+them. The five cases of release 1.1 are chained in front of release 1.0's cases
+with ``+then``, so that every release 1.0 run is still made on the patched RTL
+within twelve runs. A release 1.0 case that follows ``+then`` starts after a reset
+in place of power-on.
+
+===  ===================================================  ============================================
+Run  Plusargs                                             What it covers
+===  ===================================================  ============================================
+1    ``+test=black_workload``                             sixteen-frame rate with four distinct levels
+     ``+figure=pixels_per_cycle_black +steady_input``     (1.985 pixels a cycle), then release 1.0's
+     ``+then=workload +then_figure=pixels_per_cycle``     workload run (1.985), input never held off
+2    ``+test=four_frame +figure=pixels_per_cycle_four``   release 1.0's four_frame run (0.802)
+3    ``+test=black_select1 +then=switch``                 select 1 after select 4 and the reverse, then
+                                                          release 1.0's switch run
+4    ``+test=long_stall +ready=stretch +seed=3``          as in release 1.0
+5    ``+test=workload +ready=random +seed=7``             as in release 1.0
+6    ``+test=black_midframe +then=gaps``                  select 4 between two beats of one frame, the
+                                                          ignored selects 5 to 7 (B3), then release
+                                                          1.0's gaps run
+7    ``+test=post_reset +pre=pre_reset``                  as in release 1.0
+     ``+reset_after=400 +reset_cycles=4``
+8    ``+test=post_reset +pre=long_stall``                 as in release 1.0
+     ``+stall_after=300 +stall_cycles=800``
+     ``+reset_cycles=6``
+9    ``+test=black_phases +then=motion_edges``            both modes in all four phases, mode writes
+                                                          between and inside strips, strip bits on
+                                                          later beats (B2), then release 1.0's
+                                                          motion_edges run
+10   ``+test=switch +ready=random +ready_pct=70``         as in release 1.0
+     ``+gap_pct=10 +seed=11``
+11   ``+test=black_post_reset +pre=black_workload``       a one-cycle reset in mid-traffic with four
+     ``+reset_after=700 +reset_cycles=1``                 levels in force, select 4 taken at D0+2 and a
+     ``+then_pre=pre_reset +then_reset_after=400``        first strip at phase 1 (B1), then release
+     ``+then_reset_cycles=1 +then=post_reset``            1.0's one-cycle reset run
+12   ``+test=post_reset +pre=long_stall``                 as in release 1.0
+     ``+stall_after=300 +stall_cycles=800``
+     ``+reset_cycles=1``
+===  ===================================================  ============================================
+
+All twelve pass on the patched RTL, and the runs take 1.3 s together. Two faults
+break the channel logic of the patch: ``black_frame0_offset`` takes the
+channel from frame 0's offset for every frame, and ``black_gr_gb_swapped`` swaps
+the Gr and Gb levels. Each is a patch of ``eco/rtl.patch`` under ``tests/faults/``
+and fails runs 1, 3, 6, 9 and 11, while the other seven runs pass. Three mutants of
+the patched RTL, one for each of B1 to B3 in the design review, each fail at least
+one run:
+
+=======================================  ==================  ========================
+Mutant                                   Runs that fail      First failure
+=======================================  ==================  ========================
+``row_start`` not reset                  3, 6 and 11         output beat 0
+``strip_start = input_user[5]``          9                   output beat 576
+select 5 decoded as select 4             6                   output beat 0
+=======================================  ==================  ========================
+
+Runs 3 and 6 catch the first mutant only through the power-on reset, in which
+Verilator starts ``row_start`` at 0. Run 11 catches it after a reset in
+mid-traffic, which does not depend on the simulator's start values.
 
 Checks on the layout
 --------------------
