@@ -19,13 +19,16 @@ help:
 	@echo "make signoff     full rebuild to GDS, sign-off and the own checks"
 	@echo "make views       hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC"
 
-# Landing checks. The sign-off command's RTL groups run beside the flow to
-# placement and its gates, in a folder of their own; both run to the end
-# whatever the other gives, and the RTL groups' log follows.
-ci: model-test cases-check
+# Landing checks. The sign-off command's RTL groups of release 1.0, then the
+# ECO's lock, design and bench, run beside the flow to placement and its gates,
+# in folders of their own; both run to the end whatever the other gives, and
+# the RTL groups' log follows.
+ci: model-test cases-check black-rtl
 	@mkdir -p build/ci; status=0; \
-	$(SIGNOFF) run signoff/psc.toml -j 6 --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci-rtl > build/ci/rtl.log 2>&1 & rtl=$$!; \
+	{ $(SIGNOFF) run signoff/psc.toml -j 6 --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-rtl; first=$$?; \
+	  $(SIGNOFF) run signoff/psc_black.toml -j 6 --only lock,design,bench \
+	    --out build/signoff/ci-black || exit 1; exit $$first; } > build/ci/rtl.log 2>&1 & rtl=$$!; \
 	{ $(MAKE) place && $(MAKE) check-place && \
 	  $(SIGNOFF) run signoff/psc.toml --early $(PLACED_ODB) && \
 	  $(MAKE) check-floorplan; } || status=1; \
@@ -36,19 +39,29 @@ ci: model-test cases-check
 signoff-quick:
 	$(SIGNOFF) run signoff/psc.toml --only lock,design,bench
 
-# Full rebuild to GDS and the hand-off views, the sign-off command on the
-# whole design, and the project's own checks on the final database, side by
-# side; both run to the end whatever the other gives. The views come first, so
-# that sign-off compares the committed ones with them.
-# RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 applies
+# Full rebuild to GDS and the hand-off views of release 1.0, then its ECO
+# (release 1.1), the sign-off command on both and the project's own checks on
+# both final databases. Release 1.0's checks run beside the ECO's stages; both
+# run to the end whatever the other gives. The views come first, so that
+# sign-off compares the committed ones with them.
+# RECORD=1 writes the runs' figures to runs/signoff.csv, and RELEASE=1 applies
 # the release bars, under which no pending item may stand.
+SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
 signoff: finish
 	$(MAKE) --no-print-directory -j 5 views
 	@mkdir -p build/checks; status=0; \
 	scripts/own_checks.sh > build/checks/own_checks.txt 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/psc.toml -j 10 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
-	wait $$own || status=1; \
-	cat build/checks/own_checks.txt; \
+	$(SIGNOFF) run signoff/psc.toml -j 6 $(SIGNOFF_FLAGS) > build/checks/signoff_psc.txt 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory black-finish black-views > build/checks/black_build.txt 2>&1 || status=1; \
+	wait $$own || status=1; wait $$release || status=1; \
+	black_own=0; if [ -f $(BLACK_DIR)/final.odb ]; then \
+	  $(MAKE) --no-print-directory black-own-checks > build/checks/black_own_checks.txt 2>&1 & black_own=$$!; fi; \
+	$(SIGNOFF) run signoff/psc_black.toml -j 10 $(SIGNOFF_FLAGS) > build/checks/signoff_psc_black.txt 2>&1 || status=1; \
+	[ $$black_own -eq 0 ] || wait $$black_own || status=1; \
+	tail -n 3 build/checks/black_build.txt; \
+	for log in signoff_psc own_checks signoff_psc_black black_own_checks; do \
+	  echo "== $$log"; cat build/checks/$$log.txt 2>/dev/null; done; \
 	exit $$status
 
 own-checks:

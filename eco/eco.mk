@@ -45,7 +45,7 @@ $(BLACK_DIR)/patch.key: $(BLACK_DIR)/synth.key $(BLOCK_DIR)/final.key stage_inpu
 	$(call stage_key,$^ eco/patch.py eco/patch.tcl,Routing)
 
 $(BLACK_DIR)/route.key: $(BLACK_DIR)/patch.key stage_inputs
-	$(call stage_key,$< eco/route.tcl,Routing)
+	$(call stage_key,$< eco/route.py eco/route.tcl,Routing)
 
 $(BLACK_DIR)/eco.key: $(BLACK_DIR)/route.key stage_inputs
 	$(call stage_key,$< flow/extract.tcl flow/eco.tcl,Routing)
@@ -72,9 +72,28 @@ $(BLACK_DIR)/2_repair.odb: $(BLACK_DIR)/patch.key $(BLACK_DIR)/synth.odb $(BLOCK
 
 include eco/bench.mk
 
-# Detailed route and fill
+# Detailed route of the new and changed nets alone, then fill
+BLACK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+BLACK_ROUTE = openroad -python -exit eco/route.py
+
 $(BLACK_DIR)/route.odb: $(BLACK_DIR)/route.key $(BLACK_DIR)/2_repair.odb
-	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ROUTE)) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_route
+	@mkdir -p $(BLACK_DIR)/route
+	$(BLACK_ROUTE) prepare --db $(BLACK_DIR)/2_repair.odb --def $(BLACK_DIR)/route/scratch.def \
+	  --nets $(BLACK_DIR)/route/nets.txt > $(BLACK_DIR)/route/prepare.log 2>&1 \
+	  || { tail -20 $(BLACK_DIR)/route/prepare.log; exit 1; }
+	$(BLACK_ROUTE) route --lef $(BLACK_LEFS) --def $(BLACK_DIR)/route/scratch.def \
+	  --nets $(BLACK_DIR)/route/nets.txt --threads $(THREADS_ROUTE) \
+	  --drc $(BLACK_DIR)/route/drc.rpt --out $(BLACK_DIR)/route/scratch.odb > $(BLACK_DIR)/route/route.log 2>&1 \
+	  || { tail -20 $(BLACK_DIR)/route/route.log; exit 1; }
+	$(BLACK_ROUTE) splice --db $(BLACK_DIR)/2_repair.odb --routed $(BLACK_DIR)/route/scratch.odb \
+	  --nets $(BLACK_DIR)/route/nets.txt --out $(BLACK_DIR)/3_route.odb > $(BLACK_DIR)/route/splice.log 2>&1 \
+	  || { tail -20 $(BLACK_DIR)/route/splice.log; exit 1; }
+	grep -h "ECO route" $(BLACK_DIR)/route/*.log
+	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_fill
 	cp $(BLACK_RESULTS)/5_route.odb $@
 	cp $(BLACK_RESULTS)/5_route.sdc $(BLACK_DIR)/route.sdc
 
@@ -98,3 +117,33 @@ $(BLACK_DIR)/final.odb: $(BLACK_DIR)/final.key $(BLACK_DIR)/eco.odb
 	cp $(BLACK_RESULTS)/6_final.v $(BLACK_DIR)/final.v
 	cp $(BLACK_RESULTS)/6_final.spef $(BLACK_DIR)/final.spef
 	cp $(BLACK_RESULTS)/6_final.sdc $(BLACK_DIR)/final.sdc
+
+# Hand-off views of the ECO, with release 1.0's view scripts
+black-views:
+	$(MAKE) --no-print-directory -j 5 BLOCK_DIR=$(BLACK_DIR) VIEW_DIR=$(BLACK_DIR)/views \
+	  -o $(BLACK_DIR)/final.odb -o $(BLACK_DIR)/final.key views
+
+# Committed abstract and Liberty views of the ECO
+black-update-views: black-views
+	@mkdir -p views/black
+	cp $(BLACK_DIR)/views/psc.lef $(BLACK_DIR)/views/psc_*.lib views/black/
+
+# The ECO's abstract must equal release 1.0's but for the two header lines
+# that name the database it was written from. LEF names another abstract to
+# compare (tests/cases/psc_pin_moved.lef must fail).
+black-abstract:
+	@tail -n +3 views/psc.lef > $(BLACK_DIR)/abstract_committed.body
+	@tail -n +3 $(or $(LEF),$(BLACK_DIR)/views/psc.lef) > $(BLACK_DIR)/abstract_built.body
+	@if cmp -s $(BLACK_DIR)/abstract_committed.body $(BLACK_DIR)/abstract_built.body; then \
+	  echo "ABSTRACT PASS $(or $(LEF),$(BLACK_DIR)/views/psc.lef) equals views/psc.lef below its header"; \
+	else \
+	  diff $(BLACK_DIR)/abstract_committed.body $(BLACK_DIR)/abstract_built.body | head -n 10; \
+	  echo "ABSTRACT FAIL $(or $(LEF),$(BLACK_DIR)/views/psc.lef) differs from views/psc.lef"; exit 1; \
+	fi
+
+# The own checks on the ECO's final database, its views and its patched RTL
+black-own-checks: black-rtl
+	OWN_VIEWS=$(BLACK_DIR)/views OWN_RTL=$(BLACK_DIR)/rtl OWN_PENDING=eco/pending \
+	  OWN_RATE_RUN="+test=black_workload +figure=pixels_per_cycle +steady_input" \
+	  scripts/own_checks.sh $(BLACK_DIR)/final.odb $(BLACK_DIR)/final.spef $(BLACK_DIR)/final.v; \
+	status=$$?; $(MAKE) --no-print-directory black-abstract || status=1; exit $$status

@@ -9,7 +9,10 @@ build/psc/final.spef) and its netlist NETLIST (default build/psc/final.v), and
 prints one line a check. A check that fails passes here only while
 signoff/pending holds a row under its name (a key without a colon); a row whose
 check passes is an error too, as it is for the sign-off command's own rows.
-Logs go to build/checks/own/NAME.log. Exits 1 on any error.
+Logs go to build/checks/own/NAME.log. Exits 1 on any error. For another
+design, OWN_VIEWS names its view folder, OWN_RTL its RTL folder and
+OWN_PENDING its pending list, OWN_RATE_RUN the bench run of
+pixel-rate.
 To see it fail, name a database that does not exist:
   scripts/own_checks.sh build/psc/none.odb"
 case "${1:-}" in
@@ -21,8 +24,11 @@ cd "$root"
 db=${1:-build/psc/final.odb}
 spef=${2:-build/psc/final.spef}
 netlist=${3:-build/psc/final.v}
-pending=signoff/pending
+pending=${OWN_PENDING:-signoff/pending}
+views=${OWN_VIEWS:-build/views}
+rtl=${OWN_RTL:-rtl}
 logs=build/checks/own
+export PIXEL_RATE_RUN=${OWN_RATE_RUN:-}
 mkdir -p "$logs"
 
 # name and make command line of each check
@@ -32,9 +38,9 @@ checks=(
   "scan-shift|scan-shift NETLIST=$netlist"
   "clock-report|clock-report DB=$db SPEF=$spef"
   "check-floorplan|check-floorplan PLACED_ODB=$db -o $db"
-  "compare-views|compare-views DB=$db"
-  "four-state|four-state"
-  "pixel-rate|pixel-rate"
+  "compare-views|compare-views DB=$db VIEW_DIR=$views"
+  "four-state|four-state FOUR_STATE_FILES=$rtl/*.v"
+  "pixel-rate|pixel-rate PIXEL_RATE_RTL=$rtl"
 )
 
 pending_reason() {

@@ -2,7 +2,9 @@
 # Sustained pixel rate of the sixteen-frame workload at other window depths
 set -euo pipefail
 
-usage="usage: scripts/pixel_rate.sh [DEPTH ...]   (default 6 12)"
+usage="usage: scripts/pixel_rate.sh [DEPTH ...]   (default 6 12)
+PIXEL_RATE_RTL names another RTL folder (default rtl), PIXEL_RATE_RUN the
+bench run (default the sixteen-frame workload)."
 case "${1:-}" in
   -h|--help) echo "$usage"; exit 0 ;;
 esac
@@ -13,12 +15,15 @@ depths=("$@")
 [ ${#depths[@]} -gt 0 ] || depths=(6 12)
 goal=1.9
 status=0
+source_dir=${PIXEL_RATE_RTL:-rtl}
+source_dir=${source_dir:-rtl}
+run=${PIXEL_RATE_RUN:-+test=workload +figure=pixels_per_cycle +steady_input}
 
 for depth in "${depths[@]}"; do
-  work=build/rate/w$depth
+  work=build/rate/$(echo "$source_dir" | tr / _)/w$depth
   rm -rf "$work"
   mkdir -p "$work/rtl"
-  cp rtl/*.v "$work/rtl/"
+  cp "$source_dir"/*.v "$work/rtl/"
 
   # The depth is changed in the copy, since the bench may not override parameters
   sed -i -E "s/(parameter +WINDOW_DEPTH *= *)[0-9]+/\1$depth/" "$work/rtl/psc.v"
@@ -28,7 +33,7 @@ for depth in "${depths[@]}"; do
     continue
   fi
 
-  if ! verilator --binary --timing -Wno-fatal -j 0 --top-module psc_tb -Mdir "$work/obj" \
+  if ! verilator --binary --timing -Wno-fatal -j 4 --build-jobs 4 --top-module psc_tb -Mdir "$work/obj" \
        tb/psc_tb.sv "$work"/rtl/*.v tb/models/fakeram_256x64.v tb/models/icg_model.v \
        > "$work/build.log" 2>&1; then
     echo "W=$depth: build failed, see $work/build.log"
@@ -36,7 +41,8 @@ for depth in "${depths[@]}"; do
     continue
   fi
 
-  "$work/obj/Vpsc_tb" +test=workload +figure=pixels_per_cycle +steady_input +period_ns=0.941 > "$work/run.log" 2>&1 || true
+  # shellcheck disable=SC2086
+  "$work/obj/Vpsc_tb" $run +period_ns=0.941 > "$work/run.log" 2>&1 || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$work/run.log" | tail -n 1 || true)
   rate=$(awk '$1 == "FIGURE" && $2 == "pixels_per_cycle" {print $3}' "$work/run.log")
   echo "W=$depth pixels_per_cycle ${rate:-none} ${verdict:-no verdict}"

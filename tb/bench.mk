@@ -47,7 +47,7 @@ bench: $(BENCH_DIR)/obj/Vpsc_tb
 	[ $$failed -eq 0 ]
 
 pixel-rate:
-	scripts/pixel_rate.sh
+	PIXEL_RATE_RTL="$(PIXEL_RATE_RTL)" PIXEL_RATE_RUN="$(PIXEL_RATE_RUN)" scripts/pixel_rate.sh
 
 four-state:
-	scripts/four_state.sh
+	scripts/four_state.sh $(FOUR_STATE_FILES)

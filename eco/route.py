@@ -1,0 +1,142 @@
+# Detailed routing of the ECO's new and changed nets alone
+#
+# Run with openroad -python, in three steps. The router reworks the
+# neighbourhood of every new wire, and on the whole block that came to most
+# of its nets and time, so every net that keeps its wires is held instead:
+# "prepare" writes the patched database as DEF and the names of the nets to
+# route; "route" reads that into a scratch database, turns each held net into
+# a special net whose shapes the router takes as fixed, and routes the rest;
+# "splice" copies the new wires into the patched database, whose held wires
+# never changed. The scratch database comes from DEF because the router
+# crashes writing pin access back into a database that was routed before.
+
+import argparse
+import sys
+import time
+
+import odb
+import openroad
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+def signal_nets(block):
+    return [net for net in block.getNets()
+            if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")]
+
+
+def prepare(args):
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(args.db)
+    block = design.getBlock()
+    to_route = [net.getName() for net in signal_nets(block)
+                if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
+    with open(args.nets, "w") as handle:
+        handle.write("\n".join(to_route) + "\n")
+    design.writeDef(args.def_file)
+    print("ECO route: %d nets to route" % len(to_route))
+
+
+def hold(net):
+    """Replace a net's wires by the same shapes as special wires."""
+    wire = net.getWire()
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                odb.dbSBox_create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
+            else:
+                box = item.getBox()
+                odb.dbSBox_create(swire, item.getTechLayer(), box.xMin(), box.yMin(),
+                                  box.xMax(), box.yMax(), "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+
+
+def route(args):
+    tech = openroad.Tech()
+    for lef in args.lef:
+        tech.readLef(lef)
+    design = openroad.Design(tech)
+    design.readDef(args.def_file)
+    block = design.getBlock()
+    to_route = set(open(args.nets).read().split())
+    held = 0
+    for net in signal_nets(block):
+        if net.getName() not in to_route and net.getWire() is not None:
+            hold(net)
+            held += 1
+    print("ECO route: %d nets held, %d to route" % (held, len(to_route)))
+
+    # Incremental global routing leaves most new nets without stored guides,
+    # so the nets to route get their guides here, around the held wires.
+    design.evalTclString("set_thread_count %d" % args.threads)
+    design.evalTclString("set_routing_layers -signal M2-M7")
+    for layer, adjustment in (("M2", 0.50), ("M3", 0.40), ("M4", 0.25), ("M5", 0.25), ("M6", 0.25), ("M7", 0.25)):
+        design.evalTclString("set_global_routing_layer_adjustment %s %.2f" % (layer, adjustment))
+    design.evalTclString("global_route -verbose")
+    design.evalTclString("detailed_route -output_drc %s -verbose 1 %s" % (args.drc, args.extra))
+    unrouted = [name for name in sorted(to_route) if block.findNet(name).getWire() is None]
+    if unrouted:
+        raise RuntimeError("%d nets left unrouted, %s first" % (len(unrouted), unrouted[0]))
+    design.writeDb(args.out)
+
+
+def splice(args):
+    patched_db, patched = load(args.db)
+    routed_db, routed = load(args.routed)
+    names = open(args.nets).read().split()
+
+    # Vias that the router made in the scratch database, in the same order
+    known = set(via.getName() for via in patched.getVias())
+    for via in routed.getVias():
+        if via.getName() in known:
+            continue
+        copy = odb.dbVia_create(patched, via.getName())
+        if via.hasParams():
+            copy.setViaParams(via.getViaParams())
+        else:
+            for box in via.getBoxes():
+                layer = patched_db.getTech().findLayer(box.getTechLayer().getName())
+                odb.dbBox_create(copy, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    for patched_via, routed_via in zip(patched.getVias(), routed.getVias()):
+        if patched_via.getName() != routed_via.getName():
+            raise RuntimeError("via %s stands where %s was expected" % (patched_via.getName(), routed_via.getName()))
+
+    for name in names:
+        source = routed.findNet(name).getWire()
+        target_net = patched.findNet(name)
+        if target_net.getWire() is not None:
+            raise RuntimeError("net %s already has wires" % name)
+        target = odb.dbWire_create(target_net)
+        target.append(source)
+    odb.write_db(patched_db, args.out)
+    print("ECO route: %d nets spliced" % len(names))
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("step", choices=["prepare", "route", "splice"])
+parser.add_argument("--db")
+parser.add_argument("--def", dest="def_file")
+parser.add_argument("--nets")
+parser.add_argument("--lef", nargs="+")
+parser.add_argument("--threads", type=int, default=1)
+parser.add_argument("--drc")
+parser.add_argument("--routed")
+parser.add_argument("--out")
+parser.add_argument("--extra", default="")
+args = parser.parse_args()
+start = time.time()
+{"prepare": prepare, "route": route, "splice": splice}[args.step](args)
+print("ECO route: %s took %.0f s" % (args.step, time.time() - start))
