@@ -31,7 +31,7 @@ BLACK_SCOPE = u_ingest/
 BLACK_SESSION = PSC_ECO_START=$(abspath $(BLOCK_DIR)/final.odb) PSC_ECO_DIR=$(abspath $(BLACK_DIR)) \
 	PSC_ECO_PATCH=$(abspath $(BLACK_DIR)/edits.tcl)
 
-.PHONY: black-synth black-patch black-route black-finish
+.PHONY: black-synth black-patch black-route black-finish black-views black-update-views black-frozen black-abstract black-own-checks
 
 black-synth: $(BLACK_DIR)/synth.odb
 black-patch: $(BLACK_DIR)/2_repair.odb
@@ -122,6 +122,10 @@ $(BLACK_DIR)/final.odb: $(BLACK_DIR)/final.key $(BLACK_DIR)/eco.odb
 black-views:
 	$(MAKE) --no-print-directory -j 5 BLOCK_DIR=$(BLACK_DIR) VIEW_DIR=$(BLACK_DIR)/views \
 	  -o $(BLACK_DIR)/final.odb -o $(BLACK_DIR)/final.key views
+
+# The committed [frozen] table of the sign-off configuration, written by the patch
+black-frozen: $(BLACK_DIR)/2_repair.odb
+	cp $(BLACK_DIR)/frozen.toml signoff/psc_black_frozen.toml
 
 # Committed abstract and Liberty views of the ECO
 black-update-views: black-views

@@ -1,6 +1,6 @@
 # Release 1.1: black level per colour channel, made as an ECO on release 1.0's
 # final database (eco/). The same locked limits as release 1.0.
-include = "signoff/psc.limits.toml"
+include = ["signoff/psc.limits.toml", "signoff/psc_black_frozen.toml"]
 design = "eco/design.json"
 patience = 4
 
@@ -71,6 +71,22 @@ min = 0.008
 figure = "setup_slack_ns"
 min = 0.010
 
+# ECO targets: at most 2% of the block's nets rerouted (55,490 signal nets in
+# release 1.0's final database, so 1,110); the cells added, removed and
+# resized are recorded
+[[goal]]
+figure = "nets_rerouted"
+max = 1110
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -86,3 +102,36 @@ reason = "scan flops and chains are put in by the flow after floorplan and globa
 [power]
 mode = "func"
 workload = "+test=black_workload +figure=pixels_per_cycle +steady_input +then=workload"
+
+# Hand-off views of the ECO, committed beside release 1.0's. The abstract must
+# also equal release 1.0's below its header (make black-abstract).
+[[rebuilt]]
+committed = "views/black/psc.lef"
+built = "build/black/views/psc.lef"
+
+[[rebuilt]]
+committed = "views/black/psc_*.lib"
+built = "build/black/views/psc_*.lib"
+
+[[rebuilt]]
+committed = "signoff/psc_black_frozen.toml"
+built = "build/black/frozen.toml"
+
+# ECO faults, each a patch of eco/rtl.patch
+[[fault]]
+patch = "tests/faults/black_frame0_offset.patch"
+build = "make black-rtl"
+fails = "bench:run/test=black_phases,then=motion_edges"
+
+[[fault]]
+patch = "tests/faults/black_gr_gb_swapped.patch"
+build = "make black-rtl"
+fails = "bench:run/test=black_phases,then=motion_edges"
+
+[[fault]]
+name = "black_abstract_moved_pin"
+build = "cp tests/cases/psc_pin_moved.lef build/black/views/psc.lef"
+command = "make black-abstract"
+says = "ABSTRACT FAIL"
+needs = ["build/black/views/psc.lef"]
+release = true

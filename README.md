@@ -32,7 +32,20 @@ judged. It rebuilt the layout of
 run closure byte for byte (the same routed and final databases), so the targets
 below hold for release 1.0 as well. Commits after b1f85e8 change documents only.
 
-What is handed over, all built by `make views` under build/views from the final
+Release 1.1 (black level per colour channel, as an ECO on release 1.0's layout) is
+open and not signed off. What stands at this commit: the definition in
+doc/interface.rst and doc/plan.rst, the reference model and five new cases, the
+RTL patch eco/rtl.patch (release 1.0's rtl/ and flow scripts are unchanged, so
+`make` still rebuilds release 1.0), the review of the change with its findings
+B1 to B7 in doc/design_review.rst, the ECO's design file eco/design.json and its
+sign-off configuration signoff/psc_black.toml, and the ECO scripts under eco/.
+On the patched RTL, `signoff run signoff/psc_black.toml --only
+lock,design,bench,coverage,mutants` passes (bench 15 of 15, 1.985 pixels a cycle
+with four distinct levels). The ECO's patch, placement, scan and repair run on
+release 1.0's final database, but its routing has not converged, so there is no
+ECO layout, no sign-off of it and no release 1.1 commit (runs/black-eco.rst).
+
+What is handed over for release 1.0, all built by `make views` under build/views from the final
 database:
 
 | View | File | Committed |
@@ -82,8 +95,11 @@ Weaknesses, each listed and none hidden:
   over the guard band. The chip's own flat timing has not been run.
 - The SRAM has a typical-only timing view; sign-off times it with a 10% derate, so
   every path through it, and the SRAM's power, are estimates.
-- One mutant survives (bank 3 chip enable stuck at 1), which changes only idle SRAM
-  reads; no function-mode input can show it.
+- Release 1.0's one surviving mutant (bank 3 chip enable stuck at 1) is now
+  caught by the bench's SRAM use check, which counts every SRAM enable against
+  the writes and the refill reads that the plan gives: `signoff run
+  signoff/psc.toml --only bench,mutants,coverage` gives 30 of 30 and 20 of 20.
+  The release 1.0 figures above still name 96.7%, from run closure.
 - DRC was judged on sampled windows only (run closure gives the three draws).
 - A full rebuild takes about 2 h 24 min, most of it detailed routing, so CI stops
   at placement.
@@ -125,7 +141,9 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's self-checks, then `signoff run signoff/psc.toml --only
-lock,design,bench,coverage,mutants` beside the flow through placement, `signoff run
+lock,design,bench,coverage,mutants` and `signoff run signoff/psc_black.toml --only
+lock,design,bench` (the ECO's patched RTL, made by `make black-rtl`) beside the
+flow through placement, `signoff run
 --early` on the placed database and the floorplan check. A fresh clone of b1f85e8
 ran `.ci/run` with an empty HOME to rc 0 in 1,173 s (19.6 min), beside the
 placement of the release run. Other targets:
@@ -137,13 +155,16 @@ placement of the release run. Other targets:
 | make four-state | a four-state Icarus run from an all-X start |
 | make cases | regenerates tests/cases from the reference model |
 | make synth, floorplan, place, cts, grt, route, eco, finish | the flow stages, each saved under build/psc and run again only when the content of its inputs changes |
-| make signoff | the flow to GDS and the hand-off views, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`); `RECORD=1` also writes runs/signoff.csv, and `RELEASE=1` applies the release bars (`--release`) |
+| make signoff | the flow to GDS and the hand-off views, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`), then the ECO and `signoff run signoff/psc_black.toml` beside its own checks; `RECORD=1` also writes runs/signoff.csv, and `RELEASE=1` applies the release bars (`--release`) |
 | make own-checks | the own checks alone, on build/psc/final.odb |
 | make views | the hand-off views under build/views: GDS, LEF abstract, Liberty of both modes at SS, TT and FF (one mode and corner a session), netlist, SPEF and the SDC of both modes |
 | make compare-views | the hand-off views read back against the final database: the abstract against the outline and pins, both SDCs alone, each Liberty view against the block's own timing at its corner (about 10 min) |
 | make update-views | copies the built abstract and Liberty views into views/, which sign-off holds equal to the built ones |
 | make integration-figures | the figures of doc/integration.rst at SS, TT and FF, from the final database, the views and the sign-off reports |
 | make images | the final layout picture and the global-route congestion map |
+| make black-rtl, black-bench | the patched copies of the RTL and bench under build/black, and the ECO's twelve bench runs |
+| make black-synth, black-patch, black-route, black-finish | the ECO's stages on release 1.0's final database, saved under build/black |
+| make black-views, black-own-checks, black-abstract | the ECO's views, its own checks, and its abstract against release 1.0's |
 
 Tools
 -----
