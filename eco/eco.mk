@@ -42,7 +42,7 @@ $(BLACK_DIR)/synth.key: $(BLACK_DIR)/source.key stage_inputs
 	$(call stage_key,$< constraints/func.sdc,Synthesis)
 
 $(BLACK_DIR)/patch.key: $(BLACK_DIR)/synth.key $(BLOCK_DIR)/final.key stage_inputs
-	$(call stage_key,$^ eco/patch.py eco/patch.tcl,Routing)
+	$(call stage_key,$^ eco/patch.py eco/rewire.json eco/patch.tcl,Routing)
 
 $(BLACK_DIR)/route.key: $(BLACK_DIR)/patch.key stage_inputs
 	$(call stage_key,$< eco/route.py eco/route.tcl,Routing)
@@ -65,7 +65,7 @@ $(BLACK_DIR)/synth.odb: $(BLACK_DIR)/synth.key
 $(BLACK_DIR)/2_repair.odb: $(BLACK_DIR)/patch.key $(BLACK_DIR)/synth.odb $(BLOCK_DIR)/final.odb
 	openroad -python -exit eco/patch.py --start $(BLOCK_DIR)/final.odb --old $(BLOCK_DIR)/synth.odb \
 	  --new $(BLACK_DIR)/synth.odb --scope $(BLACK_SCOPE) --liberty $(BLACK_LIBERTY) \
-	  --tcl $(BLACK_DIR)/edits.tcl --report $(BLACK_DIR)/patch.json > $(BLACK_DIR)/patch.log 2>&1 \
+	  --rewire eco/rewire.json --tcl $(BLACK_DIR)/edits.tcl --report $(BLACK_DIR)/patch.json > $(BLACK_DIR)/patch.log 2>&1 \
 	  || { tail -20 $(BLACK_DIR)/patch.log; exit 1; }
 	tail -1 $(BLACK_DIR)/patch.log
 	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/patch.tcl) RUN_LOG_NAME_STEM=eco_1_patch

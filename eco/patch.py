@@ -27,9 +27,23 @@ SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "ASYNC")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
+def plain(name):
+    """A database name without the escapes of its brackets."""
+    return name.replace("\\", "")
+
+
+def leaf_values(leaf, count):
+    seed = hashlib.sha256(repr(leaf).encode()).digest()
+    return random.Random(seed).getrandbits(count)
+
+
+DATABASES = []
+
+
 def load(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
+    DATABASES.append(db)
     return db.getChip().getBlock()
 
 
@@ -212,8 +226,7 @@ class Cones:
             return self.simulated[key]
         leaf = self.leaf(net)
         if leaf is not None:
-            seed = hashlib.sha256(repr(leaf).encode()).digest()
-            result = random.Random(seed).getrandbits(self.PATTERNS)
+            result = leaf_values(leaf, self.PATTERNS)
         else:
             inst = source.getInst()
             expression = self.functions.get((inst.getMaster().getName(), source.getMTerm().getName()))
@@ -226,6 +239,30 @@ class Cones:
                 v = {iterm.getMTerm().getName(): self.simulate(iterm.getNet()) for iterm in self.inputs(inst)}
                 result = eval(expression) & mask
         self.simulated[key] = result
+        return result
+
+    def simulate_with(self, net, overrides, memo):
+        """As simulate, with the values of some leaves given."""
+        net, source = self.source(net)
+        key = net.getId()
+        if key in memo:
+            return memo[key]
+        leaf = self.leaf(net)
+        if leaf is not None:
+            result = overrides[leaf] if leaf in overrides else leaf_values(leaf, self.PATTERNS)
+        else:
+            inst = source.getInst()
+            expression = self.functions.get((inst.getMaster().getName(), source.getMTerm().getName()))
+            if expression is None:
+                raise RuntimeError("no function for %s/%s" % (inst.getMaster().getName(), source.getMTerm().getName()))
+            mask = (1 << self.PATTERNS) - 1
+            if expression in ("0", "1"):
+                result = mask if expression == "1" else 0
+            else:
+                v = {iterm.getMTerm().getName(): self.simulate_with(iterm.getNet(), overrides, memo)
+                     for iterm in self.inputs(inst)}
+                result = eval(expression) & mask
+        memo[key] = result
         return result
 
     def net(self, net):
@@ -267,10 +304,12 @@ def tcl_name(name):
 
 
 class Patch:
-    def __init__(self, start, old, new, functions, prefix):
+    def __init__(self, start, old, new, functions, prefix, substituted=()):
         self.start = start
+        self.functions = functions
         self.old = Cones(old, functions)
         self.new = Cones(new, functions)
+        self.substituted = set(substituted)
         self.prefix = prefix
         self.lines = []
         self.mapped = {}
@@ -294,6 +333,11 @@ class Patch:
             if net.getSigType() in ("POWER", "GROUND") or not net.getName().startswith(scope):
                 continue
             signature = self.old.net(net)
+            # A net that mixes substituted registers with other leaves may be
+            # rewired below, so it changes function and is not reused.
+            support = set(signature[1]) if signature[0] in ("function", "simulated") else set()
+            if support & self.substituted and not support <= self.substituted:
+                continue
             if signature[0] in ("function", "simulated"):
                 self.old_net_by_signature.setdefault(signature, net.getName())
 
@@ -362,6 +406,178 @@ class Patch:
         return "[$block findNet %s]" % outputs[pin]
 
 
+class Rewire:
+    """Endpoints whose new cone is their old cone with some registers read
+    through a kept net of the new synthesis instead (eco/rewire.json): the old
+    gates stay in place, and only the pins that read those registers (through
+    logic of their own) are moved to a copy of the kept net's cone. A lane
+    gate that two classes of endpoint share, or that also feeds an endpoint
+    outside them, stops the rewiring, and the cones are then copied whole."""
+
+    def __init__(self, patch, spec, new_nets):
+        self.patch = patch
+        self.pattern = re.compile(spec["leaf"])
+        self.templates = spec["cuts"]
+        mask = (1 << Cones.PATTERNS) - 1
+        self.cut_nets = [{} for template in self.templates]
+        self.old_leaves = {}
+        self.overrides = [{} for template in self.templates]
+        self.memos = [{} for template in self.templates]
+        for inst in patch.old.block.getInsts():
+            match = self.pattern.match(plain(inst.getName()))
+            if not match or kind(inst) != "sequential":
+                continue
+            key = match.group(1)
+            for iterm in signal_iterms(inst):
+                if not iterm.isOutputSignal():
+                    continue
+                leaf = ("leaf", inst.getName(), iterm.getMTerm().getName())
+                inverted = iterm.getMTerm().getName().endswith("N")
+                self.old_leaves[leaf] = (key, inverted)
+                for index, template in enumerate(self.templates):
+                    name = template.format(key)
+                    if name not in new_nets:
+                        raise RuntimeError("kept net %s is not in the new netlist" % name)
+                    self.cut_nets[index][key] = new_nets[name]
+                    values = patch.new.simulate(new_nets[name])
+                    self.overrides[index][leaf] = (~values & mask) if inverted else values
+        if not self.old_leaves:
+            raise RuntimeError("no register matches %s" % spec["leaf"])
+        self.start_cones = None
+        self.extra_cells = collections.Counter()
+        self.rewired_pins = []
+        self.memo = {}
+
+    def classify(self, old_point, new_point):
+        """Index of the kept nets that, read in place of the registers, give
+        the old cone the new cone's function under random leaf values; None
+        if no set of them does. The sign-off equivalence proof of the patched
+        database then decides."""
+        new_value = self.patch.new.simulate(new_point.getNet())
+        old_net = old_point.getNet()
+        if not self.patch.old.support(old_net) & set(self.old_leaves):
+            return None
+        for index in range(len(self.templates)):
+            if self.patch.old.simulate_with(old_net, self.overrides[index], self.memos[index]) == new_value:
+                return index
+        return None
+
+    def plan(self, endpoints):
+        """Pins to move, as {(instance, pin): (start net, class)}, or a reason."""
+        start = self.patch.start
+        self.start_cones = Cones(start, self.patch.functions)
+        self.start_leaves = {}
+        for inst in start.getInsts():
+            match = self.pattern.match(plain(inst.getName()))
+            if match and kind(inst) == "sequential":
+                for iterm in signal_iterms(inst):
+                    if iterm.isOutputSignal():
+                        self.start_leaves[("leaf", inst.getName(), iterm.getMTerm().getName())] = \
+                            (match.group(1), iterm.getMTerm().getName().endswith("N"))
+        leaves = set(self.start_leaves)
+        ends = {}
+        stack = []
+        for name, pin, index in endpoints:
+            iterm = start.findInst(name).findITerm(pin)
+            ends[(name, pin)] = index
+            stack.append((iterm, index))
+        boundary = {}
+        lane = {}
+        mixed = {}
+        while stack:
+            iterm, index = stack.pop()
+            net = iterm.getNet()
+            if net is None:
+                continue
+            support = self.start_cones.support(net)
+            if not support & leaves:
+                continue
+            if support <= leaves:
+                boundary[(iterm.getInst().getName(), iterm.getMTerm().getName())] = (net, index)
+                continue
+            if mixed.setdefault(net.getId(), (net, index))[1] != index:
+                return "net %s serves two classes" % net.getName()
+            source = driver(net)
+            if source is None or isinstance(source, odb.dbBTerm) or kind(source.getInst()) != "gate":
+                return "net %s is not driven by a gate" % net.getName()
+            inst = source.getInst()
+            if inst.getId() in lane:
+                if lane[inst.getId()] != index:
+                    return "gate %s serves two classes" % inst.getName()
+                continue
+            lane[inst.getId()] = index
+            for pin in self.start_cones.inputs(inst):
+                stack.append((pin, index))
+        for net, index in mixed.values():
+            if net.getBTerms():
+                return "net %s reaches a port" % net.getName()
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if lane.get(inst.getId()) == index:
+                    continue
+                if ends.get((inst.getName(), iterm.getMTerm().getName())) == index:
+                    continue
+                return "net %s also feeds %s/%s" % (net.getName(), inst.getName(), iterm.getMTerm().getName())
+        self.lane_gates = len(lane)
+        return boundary
+
+    def cell(self, master, inputs):
+        """A new cell; inputs are (pin, net expression); returns {output pin: net name}."""
+        patch = self.patch
+        name = patch.fresh("cell_")
+        patch.emit("psc_eco_cell %s %s" % (name, master.getName()))
+        outputs = {}
+        for mterm in master.getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND") or mterm.getIoType() != "OUTPUT":
+                continue
+            net_name = patch.fresh("net_")
+            patch.created_nets.append(net_name)
+            outputs[mterm.getName()] = net_name
+            patch.emit("psc_eco_connect %s %s [odb::dbNet_create $block %s]" % (name, mterm.getName(), net_name))
+        for pin, expression in inputs:
+            patch.emit("psc_eco_connect %s %s %s" % (name, pin, expression))
+        self.extra_cells[master.getName()] += 1
+        return outputs
+
+    def selected(self, index, key, inverted):
+        """Net carrying the kept net's value, or its complement."""
+        memo_key = ("selected", index, key, inverted)
+        if memo_key not in self.memo:
+            expression = self.patch.map_net(self.cut_nets[index][key])
+            if inverted:
+                master = DATABASES[0].findMaster("INVx3_ASAP7_75t_R")
+                outputs = self.cell(master, [("A", expression)])
+                expression = "[$block findNet %s]" % outputs["Y"]
+            self.memo[memo_key] = expression
+        return self.memo[memo_key]
+
+    def replacement(self, net, index):
+        """Net expression with the start net's function over the kept nets."""
+        net, source = self.start_cones.source(net)
+        memo_key = ("net", net.getId(), index)
+        if memo_key in self.memo:
+            return self.memo[memo_key]
+        leaf = self.start_cones.leaf(net)
+        support = sorted(self.start_cones.support(net))
+        if leaf is not None:
+            key, inverted = self.start_leaves[leaf]
+            result = self.selected(index, key, inverted)
+        elif len(support) == 1 and self.start_cones.truth_table(net, support) in (1, 2):
+            key, inverted = self.start_leaves[support[0]]
+            same = self.start_cones.truth_table(net, support) == 2
+            result = self.selected(index, key, inverted == same)
+        else:
+            inst = source.getInst()
+            inputs = [(pin.getMTerm().getName(), self.replacement(pin.getNet(), index))
+                      for pin in self.start_cones.inputs(inst)]
+            outputs = self.cell(inst.getMaster(), inputs)
+            result = "[$block findNet %s]" % outputs[source.getMTerm().getName()]
+        self.memo[memo_key] = result
+        return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
@@ -372,12 +588,23 @@ def main():
     parser.add_argument("--scope", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--rewire", help="registers read through kept nets (JSON)")
     args = parser.parse_args()
 
     start = load(args.start)
     old = load(args.old)
     new = load(args.new)
+    spec = None
+    new_nets = {}
+    if args.rewire:
+        with open(args.rewire) as handle:
+            spec = json.load(handle)
+        wanted = set(template.format(match) for template in spec["cuts"] for match in spec["keys"])
+        new_nets = {plain(net.getName()): net for net in new.getNets() if plain(net.getName()) in wanted}
     patch = Patch(start, old, new, read_functions(args.liberty), args.prefix)
+    rewire = Rewire(patch, spec, new_nets) if spec else None
+    if rewire:
+        patch.substituted = set(rewire.old_leaves)
 
     old_points = patch.old.endpoints(args.scope)
     new_points = patch.new.endpoints(args.scope)
@@ -416,8 +643,33 @@ def main():
         patch.emit("psc_eco_flop %s %s" % (tcl_name(name), inst.getMaster().getName()))
         flop_records.append({"name": name, "master": inst.getMaster().getName(), "clock": clock_name})
 
+    # Endpoints that a rewiring of their old cone serves
+    substituted = []
+    rewire_note = "no rewiring asked for"
+    if rewire:
+        for name, pin in changed:
+            if name in new_flops:
+                continue
+            index = rewire.classify(old_points[(name, pin)], new_points[(name, pin)])
+            if index is not None:
+                substituted.append((name, pin, index))
+        plan = rewire.plan(substituted) if substituted else "no endpoint is the old cone with kept nets"
+        if isinstance(plan, str):
+            rewire_note = "rewiring refused, cones copied: " + plan
+            print("patch: " + rewire_note)
+            substituted = []
+        else:
+            rewire_note = "%d endpoints rewired through %d pins" % (len(substituted), len(plan))
+            for (inst_name, pin), (net, index) in sorted(plan.items()):
+                expression = rewire.replacement(net, index)
+                patch.emit("psc_eco_endpoint %s %s %s" % (tcl_name(inst_name), pin, expression))
+                rewire.rewired_pins.append("%s/%s" % (inst_name, pin))
+    done = set((name, pin) for name, pin, index in substituted)
+
     for name, pin in changed:
         if name in new_flops and pin != "D":
+            continue
+        if (name, pin) in done:
             continue
         inst = new.findInst(name)
         expression = patch.map_net(inst.findITerm(pin).getNet())
@@ -433,11 +685,16 @@ def main():
         "copied_cells": len(patch.created_insts),
         "reused_nets": len(patch.reused_nets),
         "cells_by_master": dict(collections.Counter(inst.getMaster().getName() for name, inst in patch.created_insts)),
+        "rewiring": rewire_note,
+        "rewired_endpoints": ["%s/%s" % (name, pin) for name, pin, index in substituted],
+        "rewired_pins": rewire.rewired_pins if rewire else [],
+        "rewiring_cells_by_master": dict(rewire.extra_cells) if rewire else {},
     }
     with open(args.report, "w") as handle:
         json.dump(report, handle, indent=1, sort_keys=True)
-    print("patch: %d changed endpoints, %d new flops, %d copied cells, %d reused nets"
-          % (len(changed), len(new_flops), len(patch.created_insts), len(patch.reused_nets)))
+    print("patch: %d changed endpoints, %d new flops, %d copied cells, %d reused nets, %s, %d rewiring cells"
+          % (len(changed), len(new_flops), len(patch.created_insts), len(patch.reused_nets), rewire_note,
+             sum(rewire.extra_cells.values()) if rewire else 0))
 
 
 main()

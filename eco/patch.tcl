@@ -536,8 +536,8 @@ foreach net [$block getNets] {
     }
 }
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 
 # An old cell that repair made wider would have to move: it gets its old size
 # back, in the flavour that repair chose.

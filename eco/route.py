@@ -90,6 +90,10 @@ def route(args):
     unrouted = [name for name in sorted(to_route) if block.findNet(name).getWire() is None]
     if unrouted:
         raise RuntimeError("%d nets left unrouted, %s first" % (len(unrouted), unrouted[0]))
+    with open(args.drc) as handle:
+        violations = sum(1 for line in handle if line.startswith("violation type"))
+    if violations:
+        raise RuntimeError("%d routing violations left (%s)" % (violations, args.drc))
     design.writeDb(args.out)
 
 

@@ -84,7 +84,7 @@
    wire [11:0] gain;
    wire [14:0] offset;
    wire [33:0] strip_config;
-@@ -60,13 +63,50 @@
+@@ -60,13 +63,53 @@
      .write        (input_config),
      .select       (input_data[3:0]),
      .frame        (input_user[3:0]),
@@ -130,13 +130,16 @@
 +  wire        channel_column = input_user[0] ^ beat_phase[0];
 +  wire [1:0]  even_channel = {channel_row, channel_column};
 +  wire [1:0]  odd_channel = {channel_row, ~channel_column};
-+  wire [13:0] even_black = black[14*even_channel +: 14];
-+  wire [13:0] odd_black = black[14*odd_channel +: 14];
++  // The two selected levels are kept as nets, so that the release 1.0
++  // subtractors can be rewired to them in the ECO instead of being copied;
++  // this changes no function.
++  (* keep *) wire [13:0] even_black = black[14*even_channel +: 14];
++  (* keep *) wire [13:0] odd_black = black[14*odd_channel +: 14];
 +
    // Beat markers through the stages
    reg [1:0] level_beat;
    reg [1:0] scaled_beat;
-@@ -125,7 +165,8 @@
+@@ -125,7 +168,8 @@
        reg  [15:0]  product_carry;
        reg          product_round;
        reg  [13:0]  result;
