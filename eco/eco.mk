@@ -87,10 +87,12 @@ $(BLACK_DIR)/route.odb: $(BLACK_DIR)/route.key $(BLACK_DIR)/2_repair.odb
 	  || { tail -20 $(BLACK_DIR)/route/prepare.log; exit 1; }
 	$(BLACK_ROUTE) route --lef $(BLACK_LEFS) --def $(BLACK_DIR)/route/scratch.def \
 	  --nets $(BLACK_DIR)/route/nets.txt --threads $(THREADS_ROUTE) \
+	  --routed-nets $(BLACK_DIR)/route/routed.txt --released-nets $(BLACK_DIR)/route/released.txt \
 	  --drc $(BLACK_DIR)/route/drc.rpt --out $(BLACK_DIR)/route/scratch.odb > $(BLACK_DIR)/route/route.log 2>&1 \
 	  || { tail -20 $(BLACK_DIR)/route/route.log; exit 1; }
 	$(BLACK_ROUTE) splice --db $(BLACK_DIR)/2_repair.odb --routed $(BLACK_DIR)/route/scratch.odb \
-	  --nets $(BLACK_DIR)/route/nets.txt --out $(BLACK_DIR)/3_route.odb > $(BLACK_DIR)/route/splice.log 2>&1 \
+	  --nets $(BLACK_DIR)/route/routed.txt --release $(BLACK_DIR)/route/released.txt \
+	  --out $(BLACK_DIR)/3_route.odb > $(BLACK_DIR)/route/splice.log 2>&1 \
 	  || { tail -20 $(BLACK_DIR)/route/splice.log; exit 1; }
 	grep -h "ECO route" $(BLACK_DIR)/route/*.log
 	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_fill

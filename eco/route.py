@@ -9,8 +9,13 @@
 # "splice" copies the new wires into the patched database, whose held wires
 # never changed. The scratch database comes from DEF because the router
 # crashes writing pin access back into a database that was routed before.
+# Where a round leaves violations, the held nets that they name are released
+# (their wires taken off and routed with the rest) in a fresh round, up to
+# --rounds; splice then replaces their wires too.
 
 import argparse
+import os
+import subprocess
 import sys
 import time
 
@@ -64,7 +69,8 @@ def hold(net):
     net.setSpecial()
 
 
-def route(args):
+def route_round(args):
+    """One round: route the changed nets and the released ones around the rest."""
     tech = openroad.Tech()
     for lef in args.lef:
         tech.readLef(lef)
@@ -72,12 +78,15 @@ def route(args):
     design.readDef(args.def_file)
     block = design.getBlock()
     to_route = set(open(args.nets).read().split())
+    released = set(open(args.release).read().split()) if args.release else set()
     held = 0
     for net in signal_nets(block):
-        if net.getName() not in to_route and net.getWire() is not None:
+        if net.getName() in released and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        elif net.getName() not in to_route and net.getWire() is not None:
             hold(net)
             held += 1
-    print("ECO route: %d nets held, %d to route" % (held, len(to_route)))
+    print("ECO route: %d nets held, %d to route, %d of them released" % (held, len(to_route | released), len(released)))
 
     # Incremental global routing leaves most new nets without stored guides,
     # so the nets to route get their guides here, around the held wires.
@@ -86,21 +95,78 @@ def route(args):
     for layer, adjustment in (("M2", 0.50), ("M3", 0.40), ("M4", 0.25), ("M5", 0.25), ("M6", 0.25), ("M7", 0.25)):
         design.evalTclString("set_global_routing_layer_adjustment %s %.2f" % (layer, adjustment))
     design.evalTclString("global_route -verbose")
-    design.evalTclString("detailed_route -output_drc %s -verbose 1 %s" % (args.drc, args.extra))
-    unrouted = [name for name in sorted(to_route) if block.findNet(name).getWire() is None]
+    design.evalTclString("detailed_route -output_drc %s -verbose 1 -droute_end_iter %d"
+                         % (args.drc, args.iterations))
+    unrouted = [name for name in sorted(to_route | released) if block.findNet(name).getWire() is None]
     if unrouted:
         raise RuntimeError("%d nets left unrouted, %s first" % (len(unrouted), unrouted[0]))
-    with open(args.drc) as handle:
-        violations = sum(1 for line in handle if line.startswith("violation type"))
-    if violations:
-        raise RuntimeError("%d routing violations left (%s)" % (violations, args.drc))
     design.writeDb(args.out)
+
+    # Held nets that a violation names are released for the next round.
+    offenders = set()
+    violations = 0
+    with open(args.drc) as handle:
+        for line in handle:
+            if line.startswith("violation type"):
+                violations += 1
+            elif line.strip().startswith("srcs:"):
+                for source in line.split()[1:]:
+                    if source.startswith("net:"):
+                        name = source[4:]
+                        net = block.findNet(name)
+                        if net is not None and net.isSpecial() and name not in to_route | released \
+                                and net.getSigType() not in ("POWER", "GROUND"):
+                            offenders.add(name)
+    if violations == 0 and os.path.getsize(args.drc) > 0:
+        raise RuntimeError("the router's report %s has lines but no violation was read" % args.drc)
+    print("ECO route: %d violations, %d held nets in them" % (violations, len(offenders)))
+    with open(args.offenders, "w") as handle:
+        handle.write("\n".join(sorted(offenders)) + "\n")
+    with open(args.offenders + ".status", "w") as handle:
+        handle.write("%d\n" % violations)
+
+
+def route(args):
+    """Rounds of route_round, each in a session of its own, until clean."""
+    released = set()
+    release_file = args.out + ".release"
+    offenders_file = args.out + ".offenders"
+    for round_number in range(1, args.rounds + 1):
+        with open(release_file, "w") as handle:
+            handle.write("\n".join(sorted(released)) + "\n")
+        command = ["openroad", "-python", "-exit", __file__, "route-round", "--lef", *args.lef,
+                   "--def", args.def_file, "--nets", args.nets, "--release", release_file,
+                   "--threads", str(args.threads), "--drc", args.drc, "--out", args.out,
+                   "--iterations", str(args.iterations), "--offenders", offenders_file]
+        print("ECO route: round %d" % round_number, flush=True)
+        status_file = offenders_file + ".status"
+        if os.path.exists(status_file):
+            os.remove(status_file)
+        result = subprocess.run(command)
+        if result.returncode != 0 or not os.path.exists(status_file):
+            raise RuntimeError("round %d failed (exit code %d)" % (round_number, result.returncode))
+        violations = int(open(status_file).read())
+        print("ECO route: round %d left %d violations" % (round_number, violations), flush=True)
+        if violations == 0:
+            break
+        offenders = set(open(offenders_file).read().split())
+        if not offenders - released:
+            raise RuntimeError("round %d left violations between changed nets alone (%s)" % (round_number, args.drc))
+        released |= offenders
+    else:
+        raise RuntimeError("violations left after %d rounds (%s)" % (args.rounds, args.drc))
+    with open(args.routed_nets, "w") as handle:
+        handle.write("\n".join(sorted(set(open(args.nets).read().split()) | released)) + "\n")
+    with open(args.released_nets, "w") as handle:
+        handle.write("\n".join(sorted(released)) + "\n")
+    print("ECO route: clean after round %d, %d held nets released" % (round_number, len(released)))
 
 
 def splice(args):
     patched_db, patched = load(args.db)
     routed_db, routed = load(args.routed)
     names = open(args.nets).read().split()
+    released = set(open(args.release).read().split()) if args.release else set()
 
     # Vias that the router made in the scratch database, in the same order
     known = set(via.getName() for via in patched.getVias())
@@ -122,7 +188,9 @@ def splice(args):
         source = routed.findNet(name).getWire()
         target_net = patched.findNet(name)
         if target_net.getWire() is not None:
-            raise RuntimeError("net %s already has wires" % name)
+            if name not in released:
+                raise RuntimeError("net %s already has wires" % name)
+            odb.dbWire_destroy(target_net.getWire())
         target = odb.dbWire_create(target_net)
         target.append(source)
     odb.write_db(patched_db, args.out)
@@ -130,7 +198,7 @@ def splice(args):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("step", choices=["prepare", "route", "splice"])
+parser.add_argument("step", choices=["prepare", "route", "route-round", "splice"])
 parser.add_argument("--db")
 parser.add_argument("--def", dest="def_file")
 parser.add_argument("--nets")
@@ -139,8 +207,13 @@ parser.add_argument("--threads", type=int, default=1)
 parser.add_argument("--drc")
 parser.add_argument("--routed")
 parser.add_argument("--out")
-parser.add_argument("--extra", default="")
+parser.add_argument("--iterations", type=int, default=12)
+parser.add_argument("--rounds", type=int, default=4)
+parser.add_argument("--release")
+parser.add_argument("--offenders")
+parser.add_argument("--routed-nets", dest="routed_nets")
+parser.add_argument("--released-nets", dest="released_nets")
 args = parser.parse_args()
 start = time.time()
-{"prepare": prepare, "route": route, "splice": splice}[args.step](args)
+{"prepare": prepare, "route": route, "route-round": route_round, "splice": splice}[args.step](args)
 print("ECO route: %s took %.0f s" % (args.step, time.time() - start))

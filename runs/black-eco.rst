@@ -1,96 +1,104 @@
-Run black-eco: the first passes of the release 1.1 ECO
-=======================================================
+Run black-eco: the release 1.1 ECO up to a routed database
+==========================================================
 
 Release 1.1 adds a black level for each colour channel (select 4) as an ECO on
 release 1.0's final database. This record covers the ECO stages as far as they
-went in this session, on the release build of run release-1.0 (its final
-database, byte-identical to run closure's), with the patch of commit 0e09210 and
-the scripts of commit dbe565e. The ECO has not yet reached a routed database, so
-neither `signoff run signoff/psc_black.toml` on the layout nor the ECO's own
-checks have been run.
+went, on release 1.0's final database rebuilt by `make finish` from an empty
+build folder, with the patch and scripts of commit ee945d2 and the routing
+rounds of the commit that adds this text. The ECO reached a routed, filled
+database with no router violation; extraction, the timing ECO, the GDS, the
+views, `signoff run signoff/psc_black.toml` on the layout and the ECO's own
+checks have not been run on it.
 
 Patch
 -----
 
-`eco/patch.py` compared the new synthesis (release 1.0's settings, patched RTL)
-with release 1.0's, endpoint by endpoint inside ``u_ingest``. A cone of at most
-14 leaves is compared by its truth table and a larger one by 4,096 random
-patterns, since ABC maps unchanged logic of a changed module differently (a
-first, structural comparison took 1,260 endpoints as changed, 1,050 of them
-outside ingest). The comparison found exactly the registers that the RTL
-change touches:
+`eco/patch.py` compares the new synthesis (release 1.0's settings, patched RTL)
+with release 1.0's, endpoint by endpoint inside ``u_ingest``, by truth tables
+for cones of at most 14 leaves and by 4,096 random patterns otherwise. It finds
+the 218 endpoints that the RTL change touches: 112 ``gen_sample[*].level`` D
+(the subtraction), 14 ``u_config.black_level`` D, and 46 new registers with
+their D.
 
-============================================  ========
-Endpoints                                     Count
-============================================  ========
-``gen_sample[*].level`` D (the subtraction)   112
-``u_config.black_level`` D (now also select 4) 14
-new ``black_gr``, ``black_gb``, ``black_b``    42
-new ``row_start``, ``row_parity``, ``strip_phase``  4
-============================================  ========
+The patched RTL keeps the two selected levels, ``even_black`` and
+``odd_black``, as nets. For each changed endpoint the script checks, by random
+simulation, whether the old cone with ``black_level`` read through one of the
+two nets gives the new function (eco/rewire.json names the registers and the
+nets). All 112 level endpoints pass, so release 1.0's subtractors stay in
+place and only the 325 pins that read ``black_level`` are moved, 6 of them
+through new inverters; the selection logic and the configuration registers are
+copied from the new netlist. The equivalence of the patched database with the
+new synthesis has not yet been run by the sign-off command, which decides it.
 
-The edits copy 1,404 gates of the new cones (49 sub-cones are taken from the
-database by net name), add 46 scan flops and 182 buffers, one on each old net
-that now feeds new cells, and remove 636 cells of the old cones
-(runs/black-eco/patch.txt, patch.json). Repair added 121 more cells; 8 old cells
-changed flavour and one was given its old size back, so no start cell moves.
-The new flops joined the chains with the shortest chain first: lengths went
-from 989 to 990 to 995 and 996, so the longest chain grew by six flops and
-the chains stay within one flop of each other.
+From runs/black-eco/patch.txt and patch.json:
+
+===============================================  =========================
+Item                                             Figure
+===============================================  =========================
+Cells copied from the new netlist                447, plus 6 inverters
+Scan flops added                                 46
+Buffers on old nets that now feed new cells      89
+Cells added by the patch                         588
+Old cells removed (dead after the edits)         66
+Nets touched by the patch, by repair             727, 108
+Repair: cells added                              77
+Repair: old cells swapped in flavour             59 (17 given their old
+                                                 width back)
+Scan chains before and after                     989 to 990, 995 to 996
+===============================================  =========================
+
+The earlier patch, which copied whole cones, added 1,632 cells, removed 636 and
+touched 1,866 nets; with 804 nets now to route, the nets_rerouted goal (1,110)
+is within reach, though the sign-off command has not yet counted it.
 
 Timing after repair
 -------------------
 
-With placement estimates of the parasitics, the worst setup path runs from
-``u_ingest/input_user[5]`` (``strip_first``) through the phase bypass, the
-channel select and the new subtraction into ``gen_sample[3].level[7]``, at
--19.5 ps at SS (runs/black-eco/worst_setup_repaired.txt). The launching input
-flop's clock arrives about 116 ps after the capturing flop's, a skew that the
-frozen tree gave the input flops for the port budgets. This is an estimate
-before routing; the routed, extracted figure and the flow's threshold-voltage
-ECO are still to come. Hold at FF reads -30 ps on old paths, which release 1.0
-closes at +12.0 ps with extracted parasitics; the estimate is not comparable.
+With placement estimates of the parasitics: SS setup -59.4 ps, FF hold -30.1 ps
+(runs/black-eco/worst_setup_repaired.txt). The worst setup path runs from the
+input flop ``input_user[5]`` (strip_first), whose clock arrives about 170 ps
+after the level flops' through the port-budget delay chain, through the channel
+select (361 ps from the clock) and then the whole borrow chain of release 1.0's
+subtractor (about 490 ps) into ``gen_sample[3].level[0]``. Release 1.0's
+subtractors take the level at their first stage, so the late select meets the
+full chain; this is the cost of rewiring them in place of copying. The flow's
+threshold-voltage ECO (flow/eco.tcl), which runs next on extracted parasitics,
+has not been run. The FF hold estimate is on old paths that release 1.0 closes
+at +12.0 ps extracted, and is not comparable.
 
 Routing
 -------
 
-Three ways were tried:
+`eco/route.py` routes the changed nets alone in a scratch database read from
+DEF, with every other net held as fixed special wiring, and splices the wires
+back. Where a round leaves violations, the held nets that they name are
+released and routed again with the rest in a fresh round:
 
-========================================  =============================================  =========================
-Method                                    Result                                         State
-========================================  =============================================  =========================
-detailed route of the whole patched       iteration 0 took about 55 min at 12 threads;   stopped, too slow and
-database                                  1,191, then 898 violations                     rerouting far more nets
-nets held as special nets in the          0 violations after 4 iterations, but the       dropped
-patched database itself                   router crashed writing pin access back
-                                          (``dbITerm::setAccessPoint``), and it routed
-                                          only the 231 nets with stored guides
-held nets in a scratch database read      routes only the 1,987 changed nets; guides     open
-from DEF, global and detailed route       from global routing in the scratch database;
-there, wires spliced back                 splice copies every wire exactly (1,926 of
-(``eco/route.py``)                        1,926 nets compared shape by shape)
-========================================  =============================================  =========================
+=====  ================================  ==========================  ========
+Round  Nets routed                       Violations left             Time
+=====  ================================  ==========================  ========
+1      804                               22 (M2 shorts and           818 s
+                                         end-of-line, with 17 held
+                                         nets)
+2      821 (17 released)                 0                           282 s
+=====  ================================  ==========================  ========
 
-With the held wires fixed, the changed nets do not converge: the violations
-fell from 9,081 after iteration 0 to 4,032 after iteration 7. Most of them lie
-between the new nets themselves on M2 at the west edge, where the new cells sit
-beside the input flops (in the first trial 1,504 shorts and 2,971 end-of-line
-keep-outs between routed nets, against 1,375 shorts with held nets). Padding
-of two sites on each side of every new cell took iteration 0 from 11,002 to
-9,081 violations, not enough. The next step
-is to let the router move the held nets near the new cells, or to place the
-new cells with more room, and to judge that at global route first.
+The route step took 1,102 s at 12 threads; fill and the antenna check followed
+(0 net and 0 pin violations, flow report eco_antennas.log).
 
 What failed or was not checked
 ------------------------------
 
-- No routed ECO database, so no GDS, extraction, timing, frozen check, views or
-  sign-off of the layout. The ECO stage's time from the routed release 1.0
-  database to GDS is therefore not known; patch and repair took 13 min and one
-  scratch route iteration about 1 to 3 min at 12 threads.
-- nets_rerouted: the patch alone changes 1,987 nets, against the goal of 1,110
-  (2% of 55,490). Unless the sign-off command counts only nets that had wires
-  before, the goal is missed by the patch's size; the subtraction is copied
-  for all eight samples, which a rewiring of the old subtractors would avoid.
-- The new registers use the release 1.0 clock leaf nearest to each of them; the
-  clock report and the clock check have not seen them yet.
+- Extraction, the timing ECO, the final report, the GDS, the ECO's views and
+  `signoff run signoff/psc_black.toml` on the layout (frozen, equiv, slack,
+  goals and the rest) have not been run on this database; nor have the ECO's
+  own checks. So nets_rerouted, cells_added, cells_removed and cells_resized
+  are not yet figures of the sign-off command.
+- Setup at SS is -59.4 ps on the estimate above, against the guard band of
+  +10 ps; whether the threshold-voltage ECO closes it is not known.
+- The ECO stage's time from the routed release 1.0 database to GDS is not
+  known as a whole: patch and repair took a few minutes and routing 1,102 s.
+- The earlier attempts (in-place routing of the whole database, held nets in
+  the patched database itself, one round with all of the copied cones) are
+  superseded; the first took about 55 min for one iteration, the second
+  crashed, the third fell from 9,081 to 4,032 violations in 8 iterations.

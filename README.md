@@ -41,9 +41,13 @@ B1 to B7 in doc/design_review.rst, the ECO's design file eco/design.json and its
 sign-off configuration signoff/psc_black.toml, and the ECO scripts under eco/.
 On the patched RTL, `signoff run signoff/psc_black.toml --only
 lock,design,bench,coverage,mutants` passes (bench 15 of 15, 1.985 pixels a cycle
-with four distinct levels). The ECO's patch, placement, scan and repair run on
-release 1.0's final database, but its routing has not converged, so there is no
-ECO layout, no sign-off of it and no release 1.1 commit (runs/black-eco.rst).
+with four distinct levels; run black-rtl-keep on commit ee945d2). The ECO's
+patch rewires release 1.0's subtractors to the selected levels (588 cells added,
+66 removed), and its placement, scan, repair and routing reach a routed, filled
+database with no router violation (run black-eco). Extraction, the timing ECO,
+the GDS, the views and the sign-off of the ECO's layout have not been run; the
+placement estimate of SS setup is -59.4 ps against the +10 ps guard band. There
+is no release 1.1 commit (runs/black-eco.rst).
 
 What is handed over for release 1.0, all built by `make views` under build/views from the final
 database:
