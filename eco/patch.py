@@ -220,26 +220,7 @@ class Cones:
 
     def simulate(self, net):
         """Values of a net under PATTERNS random assignments of its leaves."""
-        net, source = self.source(net)
-        key = net.getId()
-        if key in self.simulated:
-            return self.simulated[key]
-        leaf = self.leaf(net)
-        if leaf is not None:
-            result = leaf_values(leaf, self.PATTERNS)
-        else:
-            inst = source.getInst()
-            expression = self.functions.get((inst.getMaster().getName(), source.getMTerm().getName()))
-            if expression is None:
-                raise RuntimeError("no function for %s/%s" % (inst.getMaster().getName(), source.getMTerm().getName()))
-            mask = (1 << self.PATTERNS) - 1
-            if expression in ("0", "1"):
-                result = mask if expression == "1" else 0
-            else:
-                v = {iterm.getMTerm().getName(): self.simulate(iterm.getNet()) for iterm in self.inputs(inst)}
-                result = eval(expression) & mask
-        self.simulated[key] = result
-        return result
+        return self.simulate_with(net, {}, self.simulated)
 
     def simulate_with(self, net, overrides, memo):
         """As simulate, with the values of some leaves given."""
