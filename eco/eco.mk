@@ -45,7 +45,7 @@ $(BLACK_DIR)/patch.key: $(BLACK_DIR)/synth.key $(BLOCK_DIR)/final.key stage_inpu
 	$(call stage_key,$^ eco/patch.py eco/rewire.json eco/patch.tcl,Routing)
 
 $(BLACK_DIR)/route.key: $(BLACK_DIR)/patch.key stage_inputs
-	$(call stage_key,$< eco/route.py eco/route.tcl,Routing)
+	$(call stage_key,$< $(BLOCK_DIR)/final.key eco/route.py eco/route.tcl,Routing)
 
 $(BLACK_DIR)/eco.key: $(BLACK_DIR)/route.key stage_inputs
 	$(call stage_key,$< flow/extract.tcl flow/eco.tcl,Routing)
@@ -87,13 +87,10 @@ $(BLACK_DIR)/route.odb: $(BLACK_DIR)/route.key $(BLACK_DIR)/2_repair.odb
 	  || { tail -20 $(BLACK_DIR)/route/prepare.log; exit 1; }
 	$(BLACK_ROUTE) route --lef $(BLACK_LEFS) --def $(BLACK_DIR)/route/scratch.def \
 	  --nets $(BLACK_DIR)/route/nets.txt --threads $(THREADS_ROUTE) \
+	  --db $(BLACK_DIR)/2_repair.odb --start $(BLOCK_DIR)/final.odb --final $(BLACK_DIR)/3_route.odb \
 	  --routed-nets $(BLACK_DIR)/route/routed.txt --released-nets $(BLACK_DIR)/route/released.txt \
 	  --drc $(BLACK_DIR)/route/drc.rpt --out $(BLACK_DIR)/route/scratch.odb > $(BLACK_DIR)/route/route.log 2>&1 \
 	  || { tail -20 $(BLACK_DIR)/route/route.log; exit 1; }
-	$(BLACK_ROUTE) splice --db $(BLACK_DIR)/2_repair.odb --routed $(BLACK_DIR)/route/scratch.odb \
-	  --nets $(BLACK_DIR)/route/routed.txt --release $(BLACK_DIR)/route/released.txt \
-	  --out $(BLACK_DIR)/3_route.odb > $(BLACK_DIR)/route/splice.log 2>&1 \
-	  || { tail -20 $(BLACK_DIR)/route/splice.log; exit 1; }
 	grep -h "ECO route" $(BLACK_DIR)/route/*.log
 	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_fill
 	cp $(BLACK_RESULTS)/5_route.odb $@

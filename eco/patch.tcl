@@ -198,10 +198,18 @@ proc sweep {names} {
 }
 
 # Each old net that feeds new cells does so through a new buffer of its own,
-# so that the old net gains one load and repair works on new nets only.
+# so that the old net gains one load and repair works on new nets only. Where
+# the old net is an inverter's output, the tap is an inverter on that
+# inverter's input instead, which gives the same value one stage earlier and
+# leaves the inverter's (often long, heavily loaded) net alone: on the first
+# routed ECO the worst setup path ran through such a net (45 ps of wire to the
+# tap at 160 ps of slew, from an inverter with 33 loads). Each tap is seeded at
+# the cell that drives the net it reads (::tap_anchor), not amid the net's
+# loads.
 proc tap_old_nets {} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
     set taps {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [dict exists $::new_net_set [$net getName]]} {
@@ -216,6 +224,17 @@ proc tap_old_nets {} {
         if {[llength $new_loads] == 0} {
             continue
         }
+        set driver [net_driver $net]
+        set master $buffer
+        set source $net
+        if {$driver ne "NULL" && [string match {INVx*} [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            if {$input ne "NULL" && [$input getSigType] eq "SIGNAL" && [net_driver $input] ne "NULL"} {
+                set master $inverter
+                set source $input
+                set driver [net_driver $input]
+            }
+        }
         set name "eco_tap_[llength $taps]"
         set tap [odb::dbInst_create $block $master $name]
         set output [odb::dbNet_create $block "${name}_net"]
@@ -223,7 +242,10 @@ proc tap_old_nets {} {
             $iterm disconnect
             $iterm connect $output
         }
-        [$tap findITerm A] connect $net
+        if {$driver ne "NULL"} {
+            dict set ::tap_anchor $name [$driver getName]
+        }
+        [$tap findITerm A] connect $source
         [$tap findITerm Y] connect $output
         dict set ::new_net_set "${name}_net" 1
         lappend taps $name
@@ -234,11 +256,29 @@ proc tap_old_nets {} {
 }
 
 # Placement seeds: each new cell at the mean of the placed cells on its nets
+# The cell that drives a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 proc seed_locations {names} {
     set block [ord::get_db_block]
     set placed [dict create]
+    foreach name $names {
+        if {[dict exists $::tap_anchor $name]} {
+            dict set placed $name [[$block findInst [dict get $::tap_anchor $name]] getLocation]
+        }
+    }
     for {set pass 0} {$pass < 30} {incr pass} {
         foreach name $names {
+            if {[dict exists $::tap_anchor $name]} {
+                continue
+            }
             set inst [$block findInst $name]
             set xs {}
             set ys {}
@@ -474,6 +514,7 @@ remove_fillers
 
 source $::env(PSC_ECO_PATCH)
 set new_cell_set [dict create]
+set tap_anchor [dict create]
 mark_new $new_cells
 set removed [sweep $freed_nets]
 set new_net_set [dict create]
@@ -535,7 +576,11 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-repair_design
+# The margins are those of the flow's repair after global routing
+# (flow/config.mk, SLEW_MARGIN and CAP_MARGIN): without
+# them the first routed ECO ended with 58 pins over the slew limit at SS, all
+# on one new net of 58 loads.
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 

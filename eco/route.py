@@ -9,6 +9,9 @@
 # "splice" copies the new wires into the patched database, whose held wires
 # never changed. The scratch database comes from DEF because the router
 # crashes writing pin access back into a database that was routed before.
+# "route" splices after each round and runs the router's rule check
+# ("check", drt::check_drc) on the whole patched database, since the router
+# in the scratch database does not see every violation against held wires.
 # Where a round leaves violations, the held nets that they name are released
 # (their wires taken off and routed with the rest) in a fresh round, up to
 # --rounds; splice then replaces their wires too.
@@ -126,37 +129,106 @@ def route_round(args):
         handle.write("%d\n" % violations)
 
 
+def read_violations(path):
+    """The router's DRC report as a list of (type, layer, box, sources)."""
+    violations = []
+    lines = open(path).read().splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if not line.startswith("violation type:"):
+            if line.strip():
+                raise RuntimeError("unread line %d of %s: %s" % (index + 1, path, line))
+            index += 1
+            continue
+        kind = line.split(":", 1)[1].strip()
+        sources = lines[index + 1].strip()
+        box = lines[index + 2].strip()
+        if not sources.startswith("srcs:") or not box.startswith("bbox ="):
+            raise RuntimeError("unread violation at line %d of %s" % (index + 1, path))
+        layer = box.rsplit(" ", 1)[1]
+        violations.append((kind, layer, box.split("=", 1)[1].split(" on ")[0].strip(),
+                           tuple(sources.split()[1:])))
+        index += 3
+    return violations
+
+
+def check(args):
+    """The router's own rule check of a whole database, written to --drc."""
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(args.db)
+    design.evalTclString("set_thread_count %d" % args.threads)
+    design.evalTclString("drt::check_drc -output_file %s" % args.drc)
+    print("ECO route: %d violations in %s" % (len(read_violations(args.drc)), args.db))
+
+
+def run_step(step, *options):
+    command = ["openroad", "-python", "-exit", __file__, step, *options]
+    result = subprocess.run(command)
+    if result.returncode != 0:
+        raise RuntimeError("%s failed (exit code %d)" % (step, result.returncode))
+
+
 def route(args):
-    """Rounds of route_round, each in a session of its own, until clean."""
+    """Rounds of route_round, each in a session of its own, until clean.
+
+    The router in the scratch database checks nothing between two fixed shapes
+    (a held wire across a new cell's pins) and missed some violations against
+    held wires too: the first routed ECO had a clean report from it and 255
+    rule violations at sign-off. So after each round the wires are spliced
+    into the patched database and the router's rule check runs on the whole
+    of it; a violation that the start database does not have names the held
+    nets to release for the next round, as the router's own report does."""
     released = set()
+    to_route = set(open(args.nets).read().split())
     release_file = args.out + ".release"
     offenders_file = args.out + ".offenders"
+    routed_file = args.out + ".routed"
+    baseline_file = args.drc + ".start"
+    check_file = args.drc + ".check"
+    run_step("check", "--db", args.start, "--threads", str(args.check_threads), "--drc", baseline_file)
+    baseline = set(violation[:3] for violation in read_violations(baseline_file))
     for round_number in range(1, args.rounds + 1):
         with open(release_file, "w") as handle:
             handle.write("\n".join(sorted(released)) + "\n")
-        command = ["openroad", "-python", "-exit", __file__, "route-round", "--lef", *args.lef,
-                   "--def", args.def_file, "--nets", args.nets, "--release", release_file,
-                   "--threads", str(args.threads), "--drc", args.drc, "--out", args.out,
-                   "--iterations", str(args.iterations), "--offenders", offenders_file]
         print("ECO route: round %d" % round_number, flush=True)
         status_file = offenders_file + ".status"
         if os.path.exists(status_file):
             os.remove(status_file)
-        result = subprocess.run(command)
-        if result.returncode != 0 or not os.path.exists(status_file):
-            raise RuntimeError("round %d failed (exit code %d)" % (round_number, result.returncode))
+        run_step("route-round", "--lef", *args.lef, "--def", args.def_file, "--nets", args.nets,
+                 "--release", release_file, "--threads", str(args.threads), "--drc", args.drc,
+                 "--out", args.out, "--iterations", str(args.iterations), "--offenders", offenders_file)
+        if not os.path.exists(status_file):
+            raise RuntimeError("round %d wrote no status" % round_number)
         violations = int(open(status_file).read())
-        print("ECO route: round %d left %d violations" % (round_number, violations), flush=True)
-        if violations == 0:
-            break
         offenders = set(open(offenders_file).read().split())
+        print("ECO route: round %d left %d router violations" % (round_number, violations), flush=True)
+
+        with open(routed_file, "w") as handle:
+            handle.write("\n".join(sorted(to_route | released)) + "\n")
+        run_step("splice", "--db", args.db, "--routed", args.out, "--nets", routed_file,
+                 "--release", release_file, "--out", args.final)
+        run_step("check", "--db", args.final, "--threads", str(args.check_threads), "--drc", check_file)
+        new = [violation for violation in read_violations(check_file) if violation[:3] not in baseline]
+        for violation in new:
+            for source in violation[3]:
+                if source.startswith("net:"):
+                    name = source[4:]
+                    if name not in to_route and name not in released:
+                        offenders.add(name)
+        print("ECO route: round %d, rule check: %d violations that the start database lacks, "
+              "%d held nets in them" % (round_number, len(new), len(offenders)), flush=True)
+        if violations == 0 and not new:
+            break
         if not offenders - released:
-            raise RuntimeError("round %d left violations between changed nets alone (%s)" % (round_number, args.drc))
+            raise RuntimeError("round %d left violations between routed nets alone (%s, %s)"
+                               % (round_number, args.drc, check_file))
         released |= offenders
     else:
-        raise RuntimeError("violations left after %d rounds (%s)" % (args.rounds, args.drc))
+        raise RuntimeError("violations left after %d rounds (%s, %s)" % (args.rounds, args.drc, check_file))
     with open(args.routed_nets, "w") as handle:
-        handle.write("\n".join(sorted(set(open(args.nets).read().split()) | released)) + "\n")
+        handle.write("\n".join(sorted(to_route | released)) + "\n")
     with open(args.released_nets, "w") as handle:
         handle.write("\n".join(sorted(released)) + "\n")
     print("ECO route: clean after round %d, %d held nets released" % (round_number, len(released)))
@@ -198,15 +270,19 @@ def splice(args):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("step", choices=["prepare", "route", "route-round", "splice"])
+parser.add_argument("step", choices=["prepare", "route", "route-round", "splice", "check"])
 parser.add_argument("--db")
 parser.add_argument("--def", dest="def_file")
 parser.add_argument("--nets")
 parser.add_argument("--lef", nargs="+")
 parser.add_argument("--threads", type=int, default=1)
+# The rule check took 28 GB at 12 threads on the whole block
+parser.add_argument("--check-threads", dest="check_threads", type=int, default=4)
 parser.add_argument("--drc")
 parser.add_argument("--routed")
 parser.add_argument("--out")
+parser.add_argument("--start")
+parser.add_argument("--final")
 parser.add_argument("--iterations", type=int, default=12)
 parser.add_argument("--rounds", type=int, default=4)
 parser.add_argument("--release")
@@ -215,5 +291,5 @@ parser.add_argument("--routed-nets", dest="routed_nets")
 parser.add_argument("--released-nets", dest="released_nets")
 args = parser.parse_args()
 start = time.time()
-{"prepare": prepare, "route": route, "route-round": route_round, "splice": splice}[args.step](args)
+{"prepare": prepare, "route": route, "route-round": route_round, "splice": splice, "check": check}[args.step](args)
 print("ECO route: %s took %.0f s" % (args.step, time.time() - start))
