@@ -306,6 +306,27 @@ the block's own nominal timing at its corner to 0.01 ps, and every clock-to-outp
 arc to within 1.24 ps (``m_axis_tuser`` at SS), the view reading faster because a
 top takes the port wire as a lumped load.
 
+Release 1.1
+-----------
+
+Release 1.1 (black level per colour channel) is made as an ECO on release 1.0's
+final database, and is not yet signed off: no view of it is handed over, and
+everything above is release 1.0's. What the ECO changes for the chip team:
+
+* Floorplan: nothing. The outline, the pins, their order and the placement of
+  every release 1.0 cell are held by sign-off's frozen check, and the ECO's
+  abstract must equal views/psc.lef below its header (``make black-abstract``).
+* Configuration: select 4 and the changed meaning of select 1 (Reset and mode
+  changes, above; interface document, section Configuration beats).
+* Scan: the ECO's 46 new registers are scan flops stitched into the chains
+  nearest them, so every chain grows by five to seven flops (989 or 990 flops
+  now, 995 or 996 after the patch, ``runs/black-eco/patch.txt``), and the
+  inversion count of each chain changes with its length. The table of chains
+  above is release 1.0's; the pattern generator needs the ECO's.
+* Timing views: the ECO's Liberty views of both modes at SS, TT and FF are to
+  be committed under views/black beside release 1.0's, with the same ports
+  and arcs and new figures on the ports whose paths the ECO touches.
+
 Estimates
 ---------
 

@@ -31,7 +31,7 @@ BLACK_SCOPE = u_ingest/
 BLACK_SESSION = PSC_ECO_START=$(abspath $(BLOCK_DIR)/final.odb) PSC_ECO_DIR=$(abspath $(BLACK_DIR)) \
 	PSC_ECO_PATCH=$(abspath $(BLACK_DIR)/edits.tcl)
 
-.PHONY: black-synth black-patch black-route black-finish black-views black-update-views black-frozen black-abstract black-own-checks
+.PHONY: black-image black-synth black-patch black-route black-finish black-views black-update-views black-frozen black-abstract black-own-checks
 
 black-synth: $(BLACK_DIR)/synth.odb
 black-patch: $(BLACK_DIR)/2_repair.odb
@@ -45,7 +45,7 @@ $(BLACK_DIR)/patch.key: $(BLACK_DIR)/synth.key $(BLOCK_DIR)/final.key stage_inpu
 	$(call stage_key,$^ eco/patch.py eco/rewire.json eco/patch.tcl,Routing)
 
 $(BLACK_DIR)/route.key: $(BLACK_DIR)/patch.key stage_inputs
-	$(call stage_key,$< $(BLOCK_DIR)/final.key eco/route.py eco/route.tcl,Routing)
+	$(call stage_key,$< eco/detail_route.tcl eco/route_pins.txt eco/route.tcl,Routing)
 
 $(BLACK_DIR)/eco.key: $(BLACK_DIR)/route.key stage_inputs
 	$(call stage_key,$< flow/extract.tcl flow/eco.tcl,Routing)
@@ -72,26 +72,14 @@ $(BLACK_DIR)/2_repair.odb: $(BLACK_DIR)/patch.key $(BLACK_DIR)/synth.odb $(BLOCK
 
 include eco/bench.mk
 
-# Detailed route of the new and changed nets alone, then fill
-BLACK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-BLACK_ROUTE = openroad -python -exit eco/route.py
+# Detailed route in place, then fill. The router works on the whole block
+# with the old wires as they stand (eco/detail_route.tcl, which says why the
+# changed nets are not routed alone).
+ECO_ROUTE_ITERATIONS = 20
 
 $(BLACK_DIR)/route.odb: $(BLACK_DIR)/route.key $(BLACK_DIR)/2_repair.odb
-	@mkdir -p $(BLACK_DIR)/route
-	$(BLACK_ROUTE) prepare --db $(BLACK_DIR)/2_repair.odb --def $(BLACK_DIR)/route/scratch.def \
-	  --nets $(BLACK_DIR)/route/nets.txt > $(BLACK_DIR)/route/prepare.log 2>&1 \
-	  || { tail -20 $(BLACK_DIR)/route/prepare.log; exit 1; }
-	$(BLACK_ROUTE) route --lef $(BLACK_LEFS) --def $(BLACK_DIR)/route/scratch.def \
-	  --nets $(BLACK_DIR)/route/nets.txt --threads $(THREADS_ROUTE) \
-	  --db $(BLACK_DIR)/2_repair.odb --start $(BLOCK_DIR)/final.odb --final $(BLACK_DIR)/3_route.odb \
-	  --routed-nets $(BLACK_DIR)/route/routed.txt --released-nets $(BLACK_DIR)/route/released.txt \
-	  --drc $(BLACK_DIR)/route/drc.rpt --out $(BLACK_DIR)/route/scratch.odb > $(BLACK_DIR)/route/route.log 2>&1 \
-	  || { tail -20 $(BLACK_DIR)/route/route.log; exit 1; }
-	grep -h "ECO route" $(BLACK_DIR)/route/*.log
+	$(BLACK_SESSION) PSC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) PSC_ECO_ROUTE_LOG=eco_2_route PSC_ECO_ROUTE_PINS=$(abspath eco/route_pins.txt) \
+	  $(call BLACK_ORFS,$(THREADS_ROUTE)) run RUN_SCRIPT=$(abspath eco/detail_route.tcl) RUN_LOG_NAME_STEM=eco_2_route
 	$(BLACK_SESSION) $(call BLACK_ORFS,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_2_fill
 	cp $(BLACK_RESULTS)/5_route.odb $@
 	cp $(BLACK_RESULTS)/5_route.sdc $(BLACK_DIR)/route.sdc
@@ -150,3 +138,11 @@ black-own-checks: black-rtl
 	  OWN_RATE_RUN="+test=black_workload +figure=pixels_per_cycle +steady_input" \
 	  scripts/own_checks.sh $(BLACK_DIR)/final.odb $(BLACK_DIR)/final.spef $(BLACK_DIR)/final.v; \
 	status=$$?; $(MAKE) --no-print-directory black-abstract || status=1; exit $$status
+
+# Layout picture of the ECO with its cells marked, and the list of those cells
+black-image: $(BLACK_DIR)/final.png
+
+$(BLACK_DIR)/final.png: $(BLACK_DIR)/final.odb $(BLOCK_DIR)/final.odb eco/image.tcl
+	QT_QPA_PLATFORM=offscreen PSC_IMAGE_START=$(BLOCK_DIR)/final.odb PSC_IMAGE_DB=$< PSC_IMAGE=$@ \
+	  openroad -no_init -no_splash -exit eco/image.tcl > $(BLACK_DIR)/final_png.log 2>&1 \
+	  || { tail -20 $(BLACK_DIR)/final_png.log; exit 1; }

@@ -255,7 +255,6 @@ proc tap_old_nets {} {
     return [llength $taps]
 }
 
-# Placement seeds: each new cell at the mean of the placed cells on its nets
 # The cell that drives a net, or NULL
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -266,6 +265,8 @@ proc net_driver {net} {
     return NULL
 }
 
+# Placement seeds: each new cell at the mean of the placed cells on its nets,
+# and each tap at the cell that drives the net it reads
 proc seed_locations {names} {
     set block [ord::get_db_block]
     set placed [dict create]

@@ -33,21 +33,31 @@ run closure byte for byte (the same routed and final databases), so the targets
 below hold for release 1.0 as well. Commits after b1f85e8 change documents only.
 
 Release 1.1 (black level per colour channel, as an ECO on release 1.0's layout) is
-open and not signed off. What stands at this commit: the definition in
-doc/interface.rst and doc/plan.rst, the reference model and five new cases, the
-RTL patch eco/rtl.patch (release 1.0's rtl/ and flow scripts are unchanged, so
-`make` still rebuilds release 1.0), the review of the change with its findings
-B1 to B7 in doc/design_review.rst, the ECO's design file eco/design.json and its
-sign-off configuration signoff/psc_black.toml, and the ECO scripts under eco/.
-On the patched RTL, `signoff run signoff/psc_black.toml --only
+open and not signed off; there is no release 1.1 commit, and `make signoff
+RELEASE=1` has not been run for it. What stands: the definition in
+doc/interface.rst and doc/plan.rst, the reference model and its cases, the RTL
+patch eco/rtl.patch (release 1.0's rtl/ and flow scripts are unchanged, so `make`
+still rebuilds release 1.0), the review of the change (B1 to B7 in
+doc/design_review.rst), the ECO's design file eco/design.json, its sign-off
+configuration signoff/psc_black.toml and the ECO stages under eco/. On the
+patched RTL, `signoff run signoff/psc_black.toml --only
 lock,design,bench,coverage,mutants` passes (bench 15 of 15, 1.985 pixels a cycle
-with four distinct levels; run black-rtl-keep on commit ee945d2). The ECO's
-patch rewires release 1.0's subtractors to the selected levels (588 cells added,
-66 removed), and its placement, scan, repair and routing reach a routed, filled
-database with no router violation (run black-eco). Extraction, the timing ECO,
-the GDS, the views and the sign-off of the ECO's layout have not been run; the
-placement estimate of SS setup is -59.4 ps against the +10 ps guard band. There
-is no release 1.1 commit (runs/black-eco.rst).
+with four distinct levels; run black-rtl-keep, commit ee945d2).
+
+The first routed ECO (scripts of commit e1541de) was taken to GDS in 29 min and
+judged by `signoff run signoff/psc_black.toml --only logic,timing,layout,goals`
+(run black-eco, runs/black-eco.rst): the final netlist is proved equal to the
+new synthesis and to the patched RTL and no slack is negative, but it fails
+routing (255 rule violations and 34 shorts that the ECO's router did not see),
+electrical (58 pins over the slew limit), frozen (a stale table) and the setup
+goal (+3.9 ps against +10 ps); nets_rerouted was 887 against the goal of
+1,110. The patch and the route stage have been changed since (runs/black-eco.rst,
+Changes after the first routed ECO, and Routing): repair with slew margins,
+taps that read an old inverter's input, and detailed routing in place on the
+patched database, whose first run stopped on a router error (DRT-1231, a pin
+without access on an untouched net) after 31 min. No layout of the changed
+ECO has been extracted, timed or judged, and the ECO's views are not committed.
+The items that stand open are listed in signoff/pending.
 
 What is handed over for release 1.0, all built by `make views` under build/views from the final
 database:
