@@ -123,10 +123,13 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 utl::info ECO 32 "$violations router violations left."
-if {![design_is_routed]} {
+# The database is written before the checks, so that a failed route can be
+# read: the run with eco/route_pins.txt ended with no violation but with
+# unrouted nets, and its wires were lost.
+write_db $::env(PSC_ECO_DIR)/3_route.odb
+if {![design_is_routed -verbose]} {
     utl::error ECO 33 "The ECO's detailed route left unrouted nets."
 }
-write_db $::env(PSC_ECO_DIR)/3_route.odb
 if {$violations > 0} {
     utl::error ECO 34 "The ECO's detailed route left $violations violations (eco_route_drc.rpt)."
 }

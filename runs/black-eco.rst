@@ -171,17 +171,24 @@ in, during the third, on DRT-1231: pin ``u_lane0/frames[136]$_DFF_P_/D``, on a
 net that the ECO did not touch, had no access point. That pin is now listed
 in ``eco/route_pins.txt``, whose nets lose their wires and are routed with the
 changed nets from the start, and a further DRT-1231 makes the script take that
-net's wires off as well and run the router again, up to three times. The run
-with that list had not ended when this was written.
+net's wires off as well and run the router again, up to three times. With that
+list the router converged: 1,705, 918, 895, 3, 1, 1 and 0 violations in seven
+iterations, 2,004 s at 12 threads (``black-eco/route-in-place.txt``). The
+database's own check then found unrouted nets, and the script stopped before
+writing the database, so neither those nets nor the routed layout can be
+read; the script now writes the database first and names the unrouted nets
+(``design_is_routed -verbose``). No rerun fitted in the time left.
 
 What failed or was not checked
 ------------------------------
 
-- The in-place route of the second patch stopped on DRT-1231, and its second
-  run had not ended when this was written; no layout of the second patch has
-  been extracted, timed or judged, so its slew and setup figures are not known
-  and its nets_rerouted may exceed the goal, since the router in place may move
-  old wires anywhere on the block.
+- The in-place route of the second patch stopped on DRT-1231 in its first
+  run, and in its second ended with no router violation but with unrouted nets
+  that were not named, its database unwritten; no layout of the second patch
+  has been extracted, timed or judged, so its slew and setup figures are not
+  known, and its nets_rerouted may exceed the goal, since the router in place
+  may move old wires anywhere on the block. The in-place route took 33 min, so
+  the ECO stage would take about 45 min in all, within the one-hour target.
 - Release 1.1's sign-off therefore stands on the first routed ECO alone, which
   fails routing, electrical, frozen and the setup goal (above). Its lock,
   design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, faults and

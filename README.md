@@ -54,9 +54,11 @@ goal (+3.9 ps against +10 ps); nets_rerouted was 887 against the goal of
 1,110. The patch and the route stage have been changed since (runs/black-eco.rst,
 Changes after the first routed ECO, and Routing): repair with slew margins,
 taps that read an old inverter's input, and detailed routing in place on the
-patched database, whose first run stopped on a router error (DRT-1231, a pin
-without access on an untouched net) after 31 min. No layout of the changed
-ECO has been extracted, timed or judged, and the ECO's views are not committed.
+patched database. Its first run stopped on a router error (DRT-1231, a pin
+without access on an untouched net) after 31 min; its second, with that net
+rerouted, ended with no router violation after 33 min but with unrouted nets,
+and wrote no database. No layout of the changed ECO has been extracted, timed
+or judged, and the ECO's views are not committed.
 The items that stand open are listed in signoff/pending.
 
 What is handed over for release 1.0, all built by `make views` under build/views from the final
