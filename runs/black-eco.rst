@@ -10,9 +10,10 @@ build folder (59 min 16 s at the pinned thread counts):
   every stage to the GDS and judged by ``signoff run signoff/psc_black.toml
   --only logic,timing,layout,goals`` (run black-eco-1, excerpts in
   ``black-eco/signoff-first-route.txt``);
-- the second patch, with the changes of the commit that adds this text (taps
-  on inverter inputs, repair with slew and capacitance margins), whose routing
-  is described under Routing below.
+- the second patch, with the patch script of commit 34ee547 (taps on inverter
+  inputs, repair with slew and capacitance margins), whose routing, by the
+  scratch rounds of 34ee547 and in place by the route script of 1f52512 and
+  e092533, is described under Routing below.
 
 Release 1.1 is not signed off: see What failed or was not checked.
 
