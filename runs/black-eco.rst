@@ -178,18 +178,26 @@ iterations, 2,004 s at 12 threads (``black-eco/route-in-place.txt``). The
 database's own check then found unrouted nets, and the script stopped before
 writing the database, so neither those nets nor the routed layout can be
 read; the script now writes the database first and names the unrouted nets
-(``design_is_routed -verbose``). No rerun fitted in the time left.
+(``design_is_routed -verbose``). Its third run (commit e092533, 1,736 s, again
+0 violations) named them: 684 of the 821 nets to route (89 tap nets and 595
+others) have no wires at all. The router's figures of the in-place runs
+therefore say nothing of the ECO's nets: the incremental global route gave
+most of them no guides, so the router never routed them. The in-place route
+as committed does not work, and the next step is to give every net to route
+its guides (a full global route of those nets, or the scratch route's global
+route read back), then route in place.
 
 What failed or was not checked
 ------------------------------
 
 - The in-place route of the second patch stopped on DRT-1231 in its first
-  run, and in its second ended with no router violation but with unrouted nets
-  that were not named, its database unwritten; no layout of the second patch
+  run, and in its second and third ended with no router violation but with 684
+  of the 821 changed nets unrouted (no guides from the incremental global
+  route); no layout of the second patch
   has been extracted, timed or judged, so its slew and setup figures are not
   known, and its nets_rerouted may exceed the goal, since the router in place
-  may move old wires anywhere on the block. The in-place route took 33 min, so
-  the ECO stage would take about 45 min in all, within the one-hour target.
+  may move old wires anywhere on the block. The ECO stage time of a working
+  in-place route is not known.
 - Release 1.1's sign-off therefore stands on the first routed ECO alone, which
   fails routing, electrical, frozen and the setup goal (above). Its lock,
   design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, faults and

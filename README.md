@@ -56,8 +56,9 @@ Changes after the first routed ECO, and Routing): repair with slew margins,
 taps that read an old inverter's input, and detailed routing in place on the
 patched database. Its first run stopped on a router error (DRT-1231, a pin
 without access on an untouched net) after 31 min; its second, with that net
-rerouted, ended with no router violation after 33 min but with unrouted nets,
-and wrote no database. No layout of the changed ECO has been extracted, timed
+rerouted, and its third ended with no router violation but with 684 of the
+821 changed nets unrouted, since the incremental global route gave them no
+guides; the in-place route as committed does not work. No layout of the changed ECO has been extracted, timed
 or judged, and the ECO's views are not committed.
 The items that stand open are listed in signoff/pending.
 
