@@ -1,8 +1,14 @@
 # Detailed routing of the ECO in place, on the patched database itself
 #
-# The nets that the patch and repair left without wires get global routes by
-# an incremental global route, and the router then works on the whole block
-# with every other net's wires as they stand. Routing those nets alone in a
+# The nets that the patch and repair left without wires get global routes,
+# and the router then works on the whole block with every other net's wires
+# as they stand. A full global_route on the routed database routes only the
+# nets without wires: on the second patch it reported 821 routed nets, the
+# count of nets without wires, in 5 s. The incremental global route, which the
+# first in-place runs used, gave no guides in a new session (global_route
+# -start_incremental and -end_incremental, 4 s): 684 of the 821 nets stayed
+# without guides, and the router left them without wires and did not name
+# them (run black-eco). Routing those nets alone in a
 # scratch database, with the other nets held as special wires, gave a clean
 # report from the router but new rule violations at sign-off and in the
 # router's own rule check of the patched database (corner spacing above all):
@@ -46,24 +52,25 @@ proc release_pin_net {pin} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    $iterm disconnect
-    $iterm connect $net
     return [$net getName]
 }
 set handle [open $::env(PSC_ECO_ROUTE_PINS)]
 set known_pins [split [string trim [read $handle]] "\n"]
 close $handle
 
-global_route -start_incremental
-foreach net $to_route {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-}
 foreach pin $known_pins {
     utl::info ECO 38 "Wires of [release_pin_net $pin] taken off (pin $pin)."
 }
-global_route -end_incremental
+global_route -verbose
+set unguided 0
+foreach net $to_route {
+    if {[llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+if {$unguided > 0} {
+    utl::error ECO 39 "$unguided of the nets to route have no global route."
+}
 
 # The router can stop with DRT-1231 (a pin without an access point) on a net
 # that the ECO did not touch: the first in-place run stopped so after 31 min,
@@ -90,15 +97,33 @@ proc reroute_pin_net {} {
         utl::error ECO 35 "DRT-1231 names pin $pin, which the database does not have."
     }
     set net [$iterm getNet]
-    global_route -start_incremental
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    $iterm disconnect
-    $iterm connect $net
-    global_route -end_incremental
+    global_route
+    if {[llength [$net getGuides]] == 0} {
+        utl::error ECO 40 "[$net getName] has no global route after its wires were taken off."
+    }
     return [$net getName]
 }
+
+# The clock nets' non-default rule (double spacing) is taken off while the
+# router runs and put back after. With it, the router rewrote 317 of release
+# 1.0's clock nets all over the block, and moved 226 signal nets beside them,
+# where the ECO changed nothing: 1,423 nets rerouted against the goal of 1,110
+# (run black-eco-2). Sign-off holds those nets to the LEF's spacing, as the
+# router then does. Without the rule the router still writes back each of
+# those nets in its old shapes but without the rule's marks on its segments
+# (287 nets, run black-eco-3): see below.
+set rule_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend rule_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+utl::info ECO 41 "Non-default rule taken off [llength $rule_nets] nets while the router runs."
 
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
@@ -112,6 +137,79 @@ for {set attempt 1} {1} {incr attempt} {
     }
     utl::warn ECO 36 "Attempt $attempt stopped on a pin of $net without access; its wires are taken off and the router runs again."
 }
+foreach pair $rule_nets {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+}
+utl::info ECO 42 "Non-default rule put back on [llength $rule_nets] nets."
+
+# Each of those nets whose shapes the router left as they were gets its wire
+# from the start database back, with the rule's marks on its segments, so
+# that only the nets that the ECO moved differ from release 1.0.
+proc wire_shapes {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $odb::dbWireDecoder_RULE $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM]} {
+            continue
+        }
+        set item [list $op]
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            lappend item [[$decoder getLayer] getName]
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lappend item [$decoder getPoint]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            lappend item [[$decoder getVia] getName]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            lappend item [[$decoder getTechVia] getName]
+        }
+        lappend items $item
+    }
+    return $items
+}
+proc wire_raw {wire} {
+    set raw {}
+    for {set i 0} {$i < [$wire count]} {incr i} {
+        lappend raw [$wire getData $i] [$wire getOpcode $i]
+    }
+    return $raw
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(PSC_ECO_START)
+set start_block [[$start_db getChip] getBlock]
+set restored 0
+set moved 0
+foreach pair $rule_nets {
+    set net [lindex $pair 0]
+    set old_net [$start_block findNet [$net getName]]
+    set wire [$net getWire]
+    if {$old_net eq "NULL" || [$old_net getWire] eq "NULL" || $wire eq "NULL"} {
+        continue
+    }
+    set old_wire [$old_net getWire]
+    set shapes [wire_shapes $old_wire]
+    if {[wire_shapes $wire] ne $shapes} {
+        incr moved
+        continue
+    }
+    if {[wire_raw $wire] eq [wire_raw $old_wire]} {
+        continue
+    }
+    odb::dbWire_destroy $wire
+    set wire [odb::dbWire_create $net]
+    $wire append $old_wire
+    if {[wire_shapes $wire] ne $shapes} {
+        utl::error ECO 43 "The start wire of [$net getName] did not copy as it was."
+    }
+    incr restored
+}
+odb::dbDatabase_destroy $start_db
+utl::info ECO 44 "Of those nets, $restored got their start wires back and $moved were rerouted."
 utl::info ECO 31 "Detailed route took [expr {[clock seconds] - $start}] s in $attempt attempts."
 
 set violations 0

@@ -1,10 +1,10 @@
-# Functional ECO on release 1.0's final database, up to global routing
+# Functional ECO on release 1.0's final database, up to repair
 #
-# The edits that eco/patch.py wrote are made between the start and the end of
-# incremental global routing, so that only the nets that they touch get new
-# guides. Every cell of the start database keeps its place: new cells are
-# legalised around locked neighbours, and repair may add cells but resizes
-# none of the old ones.
+# The edits that eco/patch.py wrote are made on the routed database; each net
+# whose pins change loses its wires, and the route step gives those nets
+# global and detailed routes (eco/detail_route.tcl). Every cell of the start
+# database keeps its place: new cells are legalised around locked neighbours,
+# and repair may add cells but resizes none of the old ones.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -55,24 +55,6 @@ proc changed_nets {before} {
         }
     }
     return $changed
-}
-
-# Incremental global routing takes a net as changed from the database's
-# callbacks. Nets are edited and swept before it starts, since a net destroyed
-# in between crashes its end (GRT updateDirtyRoutes), and each changed net is
-# then reconnected once at one pin to mark it.
-proc mark_dirty {names} {
-    foreach name $names {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
 }
 
 proc destroy_wires {names} {
@@ -457,6 +439,68 @@ proc stitch_new_flops {flops reach_um} {
     utl::info ECO 11 "Chain lengths after: $lengths"
 }
 
+# Hold on the scan links of the new flops. A new flop's SI takes over the old
+# link into the flop it goes in front of, an old net that repair may not
+# touch, and its launching flop can sit on a clock branch that arrives well
+# before the new flop's: on the second patch u_config/black_gb[1] read -10.6 ps
+# of FF hold at placement and -20.3 ps once routed, behind a row-write entry
+# flop whose gated branch arrives 70 ps earlier (run black-eco). Each scan
+# link into or out of a new flop whose placement estimate of hold slack is
+# under the flow's hold margin plus scan_hold_guard gets buffers at its load,
+# up to four. Shift timing has a whole cycle of setup to give. The guard is
+# small, since each buffer is a net more to route: the other links of that
+# patch lost at most 7.7 ps from placement to routing where they were under
+# 20 ps, and at most 18.6 ps where they were longer (run black-eco-2).
+set scan_hold_guard 5
+set scan_hold_buffer BUFx2_ASAP7_75t_R
+proc pin_hold_slack {pin} {
+    set slack 1e30
+    foreach edge {rise fall} {
+        set value [get_property $pin slack_min_$edge]
+        if {[string is double -strict $value]} {
+            set slack [expr {min($slack, $value)}]
+        }
+    }
+    return $slack
+}
+proc mend_scan_holds {flops} {
+    set block [ord::get_db_block]
+    set target [expr {$::env(HOLD_SLACK_MARGIN) + $::scan_hold_guard}]
+    set pins {}
+    foreach name $flops {
+        set flop [$block findInst $name]
+        lappend pins "$name/SI"
+        foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend pins "[[$iterm getInst] getName]/SI"
+            }
+        }
+    }
+    set count 0
+    foreach name $pins {
+        for {set added 0} {$added < 4} {incr added} {
+            set pin [get_pins $name]
+            set slack [pin_hold_slack $pin]
+            if {$slack >= $target} {
+                break
+            }
+            set iterm [$block findITerm $name]
+            lassign [[$iterm getInst] getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $::scan_hold_buffer -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_scan_hold -net_name eco_scan_hold_net
+            estimate_parasitics -placement
+            puts [format "ECO scan hold: %s %.1f ps, buffer %d" $name $slack [expr {$added + 1}]]
+            incr count
+        }
+        if {$added == 4} {
+            puts [format "ECO scan hold: %s %.1f ps after four buffers" $name [pin_hold_slack [get_pins $name]]]
+        }
+    }
+    utl::info ECO 12 "Scan links: $count hold buffers on [llength $pins] links."
+}
+
 # Clock: each new flop joins the leaf net of the nearest flop that the clock
 # port drives through buffers alone, as the new netlist clocks it from the port.
 proc clock_root {net} {
@@ -556,9 +600,6 @@ clock_new_flops $new_flops
 stitch_new_flops $new_flops 1000
 set touched [changed_nets $pins_before]
 utl::info ECO 4 "[llength $touched] nets touched, [destroy_wires $touched] of them had wires."
-global_route -start_incremental
-mark_dirty $touched
-global_route -end_incremental
 save 1_patch
 
 # Repair of the new logic. Old cells keep their size; buffers may still go in.
@@ -584,6 +625,10 @@ foreach net [$block getNets] {
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+mend_scan_holds $new_flops
 
 # An old cell that repair made wider would have to move: it gets its old size
 # back, in the flavour that repair chose.
@@ -613,14 +658,8 @@ foreach inst [$block getInsts] {
 utl::info ECO 7 "Repair: old cells $swapped swapped in flavour, $reverted given their old size back."
 mark_new $added
 place_new_cells
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
 set touched [changed_nets $pins_before]
 utl::info ECO 5 "Repair: [llength $added] cells added, [llength $touched] nets touched, [destroy_wires $touched] had wires."
-global_route -start_incremental
-mark_dirty $touched
-global_route -end_incremental
 estimate_parasitics -placement
 report_slack "repaired"
 report_checks -path_delay max -digits 1
