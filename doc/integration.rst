@@ -310,8 +310,10 @@ Release 1.1
 -----------
 
 Release 1.1 (black level per colour channel) is made as an ECO on release 1.0's
-final database, and is not yet signed off: no view of it is handed over, and
-everything above is release 1.0's. What the ECO changes for the chip team:
+final database. The sign-off command passed it on a build of this machine (run
+black-eco-5, runs/black-eco.rst), but no release run from a clean checkout has
+built it, so it is not yet a release; everything above is release 1.0's. What
+the ECO changes for the chip team:
 
 * Floorplan: nothing. The outline, the pins, their order and the placement of
   every release 1.0 cell are held by sign-off's frozen check, and the ECO's
@@ -323,9 +325,12 @@ everything above is release 1.0's. What the ECO changes for the chip team:
   now, 995 or 996 after the patch, ``runs/black-eco/patch.txt``), and the
   inversion count of each chain changes with its length. The table of chains
   above is release 1.0's; the pattern generator needs the ECO's.
-* Timing views: the ECO's Liberty views of both modes at SS, TT and FF are to
-  be committed under views/black beside release 1.0's, with the same ports
-  and arcs and new figures on the ports whose paths the ECO touches.
+* Timing views: the ECO's abstract and Liberty views of both modes at SS, TT
+  and FF are committed under views/black beside release 1.0's, written by
+  ``make black-update-views`` from run black-eco-5's final database. The
+  abstract equals views/psc.lef below its two header lines; the Liberty views
+  have the same ports and arcs, with new figures on the ports whose paths the
+  ECO touches. Sign-off's rebuilt check compares them with the built ones.
 
 Estimates
 ---------

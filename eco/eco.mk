@@ -105,8 +105,12 @@ $(BLACK_DIR)/final.odb: $(BLACK_DIR)/final.key $(BLACK_DIR)/eco.odb
 	cp $(BLACK_RESULTS)/6_final.spef $(BLACK_DIR)/final.spef
 	cp $(BLACK_RESULTS)/6_final.sdc $(BLACK_DIR)/final.sdc
 
-# Hand-off views of the ECO, with release 1.0's view scripts
+# Hand-off views of the ECO, with release 1.0's view scripts. The release
+# flow's rules would rebuild the final database itself, so it is held by -o,
+# and the views are therefore written anew each time: kept, they outlived a
+# rebuilt ECO (run black-eco-5, where compare-views found them stale).
 black-views:
+	rm -rf $(BLACK_DIR)/views
 	$(MAKE) --no-print-directory -j 5 BLOCK_DIR=$(BLACK_DIR) VIEW_DIR=$(BLACK_DIR)/views \
 	  -o $(BLACK_DIR)/final.odb -o $(BLACK_DIR)/final.key views
 

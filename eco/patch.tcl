@@ -14,6 +14,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(PSC_SDC)
 set_propagated_clock [all_clocks]
+# The flow's barred cells, which each of the release flow's stages sets: without
+# this line the ECO's hold repair used 27 HB4xp67 delay cells, which the
+# project's scan chain trace does not follow (run black-eco-4).
+set_dont_use $::env(DONT_USE_CELLS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,21 +1,28 @@
-Run black-eco: the release 1.1 ECO, first routed layout and its sign-off
-=======================================================================
+Run black-eco: the release 1.1 ECO, its routed layouts and their sign-off
+=========================================================================
 
 Release 1.1 adds a black level for each colour channel (select 4) as an ECO on
-release 1.0's final database. This record covers two builds on this machine,
-both from release 1.0's final database rebuilt by ``make finish`` from an empty
-build folder (59 min 16 s at the pinned thread counts):
+release 1.0's final database. This record covers the builds on this machine,
+all from release 1.0's final database rebuilt by ``make finish`` from an empty
+build folder (59 min 16 s at the pinned thread counts), each judged by the
+sign-off command with signoff/psc_black.toml:
 
-- the first routed ECO, with the ECO scripts of commit e1541de, taken through
-  every stage to the GDS and judged by ``signoff run signoff/psc_black.toml
-  --only logic,timing,layout,goals`` (run black-eco-1, excerpts in
-  ``black-eco/signoff-first-route.txt``);
-- the second patch, with the patch script of commit 34ee547 (taps on inverter
-  inputs, repair with slew and capacitance margins), whose routing, by the
-  scratch rounds of 34ee547 and in place by the route script of 1f52512 and
-  e092533, is described under Routing below.
+- black-eco-1, the first routed ECO, with the ECO scripts of commit e1541de
+  (changed nets routed alone in a scratch database);
+- the second patch (commit 34ee547) with its scratch rounds and in-place routes
+  of commits 1f52512 and e092533, which did not route the ECO's nets;
+- black-eco-2, the in-place route given a full global route of the nets
+  without wires (``signoff --only logic,timing,layout,goals``);
+- black-eco-3, with the clock nets' non-default rule taken off while the
+  router runs and hold buffers on the new scan links (stopped at sign-off on
+  a name clash of those buffers);
+- black-eco-4, the scripts of commit f46148e: SIGNOFF PASS psc_black, 31
+  passed, with one own check failing (check-floorplan, scan chain trace);
+- black-eco-5, the scripts of the commit that carries this record, with the
+  flow's barred cells set in the patch session (section Release 1.1 build).
 
-Release 1.1 is not signed off: see What failed or was not checked.
+Release 1.1 was not built by ``make signoff RELEASE=1`` from a clean checkout:
+see What failed or was not checked.
 
 Patch
 -----
@@ -187,24 +194,146 @@ as committed does not work, and the next step is to give every net to route
 its guides (a full global route of those nets, or the scratch route's global
 route read back), then route in place.
 
+Routing that works: runs black-eco-2 to black-eco-4
+----------------------------------------------------
+
+The incremental global route gives no guides in a session of its own: on the
+second patch's repaired database, ``global_route -start_incremental`` and
+``-end_incremental`` with every net without wires marked took 4 s and left
+684 of the 821 nets without guides (the other 137 kept release 1.0's guides
+from before their wires were taken off). A full ``global_route`` on the same
+database reported 821 routed nets, the nets without wires, in 5 s, and gave
+each a guide. ``eco/detail_route.tcl`` now runs that and stops if a net to
+route has no guide; ``eco/patch.tcl`` no longer calls the incremental route.
+
+Run black-eco-2 (second patch, that route): 0 router violations after 1,849 s
+(2,391, 1,052, 981, 26, 1 and 0 in six iterations), all nets routed; after
+release 1.0's threshold ECO (145 swaps) SS setup +20.2 ps, FF hold -20.3 ps at
+one endpoint. ``signoff --only logic,timing,layout,goals``
+(``black-eco/signoff-eco-2.txt``) passed routing, electrical, frozen, equiv,
+rtl and the rest, and failed slack (hold at ``u_config/black_gb[1]/SI``,
+-20.3 ps at FF, -7.7 ps at TT) and the goals hold_slack_ns and nets_rerouted
+(1,423 against at most 1,110).
+
+Two causes, found by reading the paths and by comparing, net by net, the
+DEF that the frozen check wrote of the start and final databases:
+
+- The new flop ``black_gb[1]`` took over the scan link into the flop it went
+  in front of, an old net that repair was barred from touching, and its
+  launching flop (a row-write entry on a gated branch) is clocked 70 ps
+  earlier at FF. The placement estimate showed -10.6 ps, so hold repair had
+  seen it and could not mend it. ``eco/patch.tcl`` now puts buffers on each
+  scan link into or out of a new flop whose placement estimate is under the
+  hold margin (12 ps) plus 5 ps, up to four a link; on the second patch the
+  other links lost at most 7.7 ps from placement to routing where they were
+  under 20 ps.
+- Of the nets whose pins did not change, 543 had new wires: 317 clock nets
+  all over the block and 226 signal nets, most of them in a band beside the
+  clock trunk at x = 60 to 80 um, far from the ECO's cells. The router holds
+  the clock nets to their non-default rule (double spacing) and rerouted them;
+  sign-off holds them to the LEF's spacing. Release 1.0's final database has
+  492 violations in the router's own rule check (323 of them end-of-line
+  keep-out), 46 of them on clock nets.
+
+Run black-eco-3 took the rule off the 295 nets that have it while the router
+runs and put it back after: 188 violations after the third iteration instead
+of 981, 0 after 643 s, SS setup +21.0 ps and FF hold +12.0 ps after the
+threshold ECO. Sign-off stopped on its netlist, since the new buffers and
+their nets had one name (``insert_buffer -buffer_name`` and ``-net_name``
+alike); the nets now take their own. The same DEF comparison found 287 clock
+nets whose wires had the old shapes but lost the rule's marks on their
+segments, and 71 signal nets with new wires. ``eco/detail_route.tcl`` now reads
+the start database after the router and gives each net with the rule whose
+shapes the router left as they were its start wire back (run black-eco-4:
+287 nets given back, 0 rerouted; ``black-eco/route-eco-4.txt``).
+
+Run black-eco-4 (commit f46148e): 839 nets to route, 840 routed globally,
+detailed route 602 s (1,694, 235, 188, 3 and 0 violations), threshold ECO 140
+swaps, SS setup -56.7 to +20.9 ps, FF hold +4.8 to +12.0 ps
+(``black-eco/timing-eco-4.txt``). ``signoff run signoff/psc_black.toml -j 10
+--record`` (``black-eco/signoff-eco-4-full.txt``, 8 min 16 s to drc and ir, then
+faults) ended ``SIGNOFF PASS psc_black: 31 passed; not applicable: antenna,
+levels, record``, with lock and rebuilt compared, bench 15 of 15 (1.985 pixels
+a cycle), drc, lvs, gatesim, mutants, coverage and faults run. The ECO targets
+there: nets_rerouted 976 (goal at most 1,110), cells_added 702, cells_removed
+66, cells_resized 199, cells_moved 0; setup 20.948 ps and hold 12.011 ps, the
+worst over both modes and all corners (goals 10 and 8 ps). ``make
+black-own-checks`` on that database passed seven of its eight checks and
+``make black-abstract``, and failed check-floorplan: its trace of the scan
+chains follows buffers only, and the ECO's hold repair had put 27 HB4xp67
+delay cells on chains, cells that the flow bars (DONT_USE_CELLS), since the
+patch session never set the flow's barred cells. ``eco/patch.tcl`` now sets
+them, as each of the release flow's stages does; run black-eco-5 is that build.
+
+Release 1.1 build: run black-eco-5
+----------------------------------
+
+The ECO scripts of the commit that carries this record, on release 1.0's final
+database, at the pinned thread counts (patch 8 threads, route 12, finish 8),
+in one ``make black-finish`` after the synthesis of the patched RTL:
+
+======================================  ==========  ==========================
+Step                                    Time        Output
+======================================  ==========  ==========================
+Synthesis of the patched RTL            1 min 10 s  build/black/synth.odb
+Patch (eco/patch.py, edits)             25 s        build/black/edits.tcl
+Patch, scan, clock, repair (patch.tcl)  4 min 36 s  1_patch.odb, 2_repair.odb
+Global and detailed route in place      11 min 35 s 3_route.odb
+Fill                                    26 s        route.odb
+Extraction and threshold ECO            2 min 12 s  eco.odb
+Final report and GDS                    3 min 39 s  final.odb, final.gds
+All, routed release 1.0 to ECO GDS      24 min 3 s  goal: under one hour
+======================================  ==========  ==========================
+
+The synthesis time is that of this session's first ``make black-finish``
+(same inputs); the other steps ran in one command from 02:56:21 to 03:19:14.
+
+Figures (``black-eco/patch-eco-5.txt``, ``route-eco-5.txt``,
+``timing-eco-5.txt``, ``signoff-eco-5.txt``):
+
+- Patch: 588 cells (46 scan flops), 66 old cells removed, 89 taps; repair 163
+  cells (hold buffers of repair and of the scan links, 20 of the latter on
+  74 links), 145 old cells swapped in flavour, 26 of them given their old
+  width back. SS setup estimate after repair -4.9 ps. With the flow's barred
+  cells set, repair found far more room than before (-49.4 ps on the same
+  patch in runs black-eco-2 to black-eco-4), since the ECO's earlier repair
+  had spent its moves on cells the flow does not use.
+- Route: 888 nets without wires, 889 given global routes (with the net of
+  ``eco/route_pins.txt``); the router went 1,616, 222, 164, 20 and 0
+  violations in 676 s; 287 clock nets got their start wires back.
+- Threshold ECO: 39 swaps; SS setup +3.2 to +20.2 ps, FF hold +5.7 to +11.4 ps
+  in the flow.
+- ``signoff run signoff/psc_black.toml -j 10 --record --out
+  build/signoff/black-eco-5``: ``SIGNOFF PASS psc_black: 31 passed; not
+  applicable: antenna, levels, record``, with the lock compared, rebuilt (the
+  committed views/black equal the built ones), bench 15 of 15 (1.985 pixels a
+  cycle), drc, lvs, gatesim, mutants, coverage, faults and frozen passed.
+  Setup 20.233 ps (function mode, SS) and hold 12.011 ps (FF), the worst over
+  both modes and all corners, against the goals of 10 and 8 ps.
+  ECO targets: nets_rerouted 1,037 (goal at most 1,110, 2% of the block's
+  nets), cells_added 751, cells_removed 66, cells_resized 209, cells_moved 0.
+  Its 16 figures are in runs/signoff.csv under psc_black.
+- ``make black-own-checks``: @@OWN@@
+- Layout picture: ``black-eco/layout-eco-5.png``, the 751 added cells in green
+  (``layout-eco-5.png.cells.txt``), at the west edge beside the ingest input
+  registers.
+
 What failed or was not checked
 ------------------------------
 
-- The in-place route of the second patch stopped on DRT-1231 in its first
-  run, and in its second and third ended with no router violation but with 684
-  of the 821 changed nets unrouted (no guides from the incremental global
-  route); no layout of the second patch
-  has been extracted, timed or judged, so its slew and setup figures are not
-  known, and its nets_rerouted may exceed the goal, since the router in place
-  may move old wires anywhere on the block. The ECO stage time of a working
-  in-place route is not known.
-- Release 1.1's sign-off therefore stands on the first routed ECO alone, which
-  fails routing, electrical, frozen and the setup goal (above). Its lock,
-  design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, faults and
-  record checks were not run on the layout; the RTL groups passed earlier (run
-  black-rtl-keep).
-- The ECO views, the ECO's own checks and ``make signoff RELEASE=1`` were
-  not run; the layout picture exists for the first routed ECO only.
-- Setup closure rests on the threshold ECO, which left +3.9 ps on the first
-  routed ECO with the worst path all SLVT; the second patch gains about 10 ps at
-  placement, which may not be enough for the +10 ps goal.
+- ``make signoff RELEASE=1`` was not run for release 1.1: the release run
+  rebuilds release 1.0 as well and takes about three hours here, which did
+  not fit. Release 1.1's sign-off stands on run black-eco-5, built from
+  release 1.0's final database of this machine's ``make finish`` (from an
+  empty build folder, in an earlier session) with the ECO scripts of the
+  commit that carries this record, and judged with ``--record`` but not
+  ``--release``. Whether ``make signoff`` repeats it byte for byte from a clean
+  checkout has not been shown.
+- The ECO's patch runs repair on placement estimates; the estimate's hold on
+  the scan links can be 10 to 50 ps away from the routed figure (black-eco-2),
+  so the scan-link guard rests on that one build's spread.
+- The router in place still rewrites 71 to 80 signal nets that the ECO did
+  not change, inside the nets_rerouted goal; the release 1.0 database's own
+  492 router-check violations stay as they were.
+- The first routed ECO's and the in-place runs' sections above describe
+  scripts that are no longer used; their figures are history only.
