@@ -18,7 +18,7 @@ sign-off command with signoff/psc_black.toml:
   a name clash of those buffers);
 - black-eco-4, the scripts of commit f46148e: SIGNOFF PASS psc_black, 31
   passed, with one own check failing (check-floorplan, scan chain trace);
-- black-eco-5, the scripts of the commit that carries this record, with the
+- black-eco-5, the ECO scripts of commit 3bac983, with the
   flow's barred cells set in the patch session (section Release 1.1 build).
 
 Release 1.1 was not built by ``make signoff RELEASE=1`` from a clean checkout:
@@ -154,7 +154,7 @@ M2 landing overlaps a held M2 wire) and 55 between a held wire and a new
 scan flop's own M2 shapes. The router in the scratch database checks nothing
 between two fixed shapes, and missed some rules against held special wiring.
 
-The route step was then given the router's own rule check (``drt::check_drc``)
+The route step of commit 34ee547 was given the router's own rule check (``drt::check_drc``)
 on the whole spliced database after each round, releasing the held nets named
 by any violation that release 1.0's final database does not have (that
 database has 492 such violations of its own, which sign-off passes). On the
@@ -190,9 +190,7 @@ read; the script now writes the database first and names the unrouted nets
 others) have no wires at all. The router's figures of the in-place runs
 therefore say nothing of the ECO's nets: the incremental global route gave
 most of them no guides, so the router never routed them. The in-place route
-as committed does not work, and the next step is to give every net to route
-its guides (a full global route of those nets, or the scratch route's global
-route read back), then route in place.
+as committed at e092533 did not work; the next section gives the fix.
 
 Routing that works: runs black-eco-2 to black-eco-4
 ----------------------------------------------------
@@ -268,22 +266,22 @@ them, as each of the release flow's stages does; run black-eco-5 is that build.
 Release 1.1 build: run black-eco-5
 ----------------------------------
 
-The ECO scripts of the commit that carries this record, on release 1.0's final
+The ECO scripts of commit 3bac983 (layout scripts as built), on release 1.0's final
 database, at the pinned thread counts (patch 8 threads, route 12, finish 8),
 in one ``make black-finish`` after the synthesis of the patched RTL:
 
-======================================  ==========  ==========================
-Step                                    Time        Output
-======================================  ==========  ==========================
-Synthesis of the patched RTL            1 min 10 s  build/black/synth.odb
-Patch (eco/patch.py, edits)             25 s        build/black/edits.tcl
-Patch, scan, clock, repair (patch.tcl)  4 min 36 s  1_patch.odb, 2_repair.odb
-Global and detailed route in place      11 min 35 s 3_route.odb
-Fill                                    26 s        route.odb
-Extraction and threshold ECO            2 min 12 s  eco.odb
-Final report and GDS                    3 min 39 s  final.odb, final.gds
-All, routed release 1.0 to ECO GDS      24 min 3 s  goal: under one hour
-======================================  ==========  ==========================
+========================================  ============  ==========================
+Step                                      Time          Output
+========================================  ============  ==========================
+Synthesis of the patched RTL              1 min 10 s    build/black/synth.odb
+Patch (eco/patch.py, edits)               25 s          build/black/edits.tcl
+Patch, scan, clock, repair (patch.tcl)    4 min 36 s    1_patch.odb, 2_repair.odb
+Global and detailed route in place        11 min 35 s   3_route.odb
+Fill                                      26 s          route.odb
+Extraction and threshold ECO              2 min 12 s    eco.odb
+Final report and GDS                      3 min 39 s    final.odb, final.gds
+All, routed release 1.0 to ECO GDS        24 min 3 s    goal: under one hour
+========================================  ============  ==========================
 
 The synthesis time is that of this session's first ``make black-finish``
 (same inputs); the other steps ran in one command from 02:56:21 to 03:19:14.
@@ -304,16 +302,24 @@ Figures (``black-eco/patch-eco-5.txt``, ``route-eco-5.txt``,
 - Threshold ECO: 39 swaps; SS setup +3.2 to +20.2 ps, FF hold +5.7 to +11.4 ps
   in the flow.
 - ``signoff run signoff/psc_black.toml -j 10 --record --out
-  build/signoff/black-eco-5``: ``SIGNOFF PASS psc_black: 31 passed; not
-  applicable: antenna, levels, record``, with the lock compared, rebuilt (the
-  committed views/black equal the built ones), bench 15 of 15 (1.985 pixels a
-  cycle), drc, lvs, gatesim, mutants, coverage, faults and frozen passed.
-  Setup 20.233 ps (function mode, SS) and hold 12.011 ps (FF), the worst over
-  both modes and all corners, against the goals of 10 and 8 ps.
-  ECO targets: nets_rerouted 1,037 (goal at most 1,110, 2% of the block's
-  nets), cells_added 751, cells_removed 66, cells_resized 209, cells_moved 0.
-  Its 16 figures are in runs/signoff.csv under psc_black.
-- ``make black-own-checks``: @@OWN@@
+  build/signoff/black-eco-5b`` (``black-eco/signoff-eco-5.txt``): ``SIGNOFF PASS
+  psc_black: 31 passed; not applicable: antenna, levels, record``, with the lock
+  compared, rebuilt (the committed views/black equal the built ones), bench 15
+  of 15 (1.985 pixels a cycle), drc, lvs, gatesim 24 of 24, mutants, coverage,
+  faults and frozen passed. Setup 20.233 ps (function mode, SS) and hold
+  12.011 ps (FF), the worst over both modes and all corners, against the goals
+  of 10 and 8 ps. ECO targets: nets_rerouted 1,037 (goal at most 1,110, 2% of
+  the block's nets), cells_added 751, cells_removed 66, cells_resized 209,
+  cells_moved 0. Its 16 figures are in runs/signoff.csv under psc_black.
+  An earlier sign-off of the same database (``--out build/signoff/black-eco-5``)
+  passed as well, but read views that ``make black-views`` had kept from run
+  black-eco-4, since the views' rule holds the final database as old; the
+  own check compare-views found them 2 ps off at some ports (shift mode, FF).
+  ``black-views`` now writes the views anew, views/black were written again,
+  and the run above judged those.
+- ``make black-own-checks`` on the same database and views: OWN CHECKS PASS
+  (onecycle-paths, slvt-share, scan-shift, clock-report, check-floorplan,
+  compare-views, four-state, pixel-rate) and ABSTRACT PASS.
 - Layout picture: ``black-eco/layout-eco-5.png``, the 751 added cells in green
   (``layout-eco-5.png.cells.txt``), at the west edge beside the ingest input
   registers.

@@ -15,3 +15,19 @@ psc,setup_slack_ns,0.040161
 psc,synth_cells,53080
 psc,timed_endpoints,33196
 psc,wire_length_um,380072
+psc_black,bench_cycles,6177
+psc_black,bench_pixels_per_cycle,1.985
+psc_black,bench_pixels_per_cycle_four,0.802
+psc_black,cell_area_um2,8243.9
+psc_black,core_area_um2,29392.7
+psc_black,die_area_um2,30935.8
+psc_black,die_aspect,1.6
+psc_black,excepted_endpoints,0
+psc_black,exceptions,2
+psc_black,hold_slack_ns,0.012011
+psc_black,period_ns,0.941
+psc_black,power_mw,70.2438
+psc_black,setup_slack_ns,0.020233
+psc_black,synth_cells,53206
+psc_black,timed_endpoints,33380
+psc_black,wire_length_um,390122

@@ -32,35 +32,44 @@ judged. It rebuilt the layout of
 run closure byte for byte (the same routed and final databases), so the targets
 below hold for release 1.0 as well. Commits after b1f85e8 change documents only.
 
-Release 1.1 (black level per colour channel, as an ECO on release 1.0's layout) is
-open and not signed off; there is no release 1.1 commit, and `make signoff
-RELEASE=1` has not been run for it. What stands: the definition in
+Release 1.1 (black level per colour channel, as an ECO on release 1.0's layout)
+passes the sign-off command on a build of this machine but has had no release
+run, so there is no release 1.1 commit yet. What stands: the definition in
 doc/interface.rst and doc/plan.rst, the reference model and its cases, the RTL
 patch eco/rtl.patch (release 1.0's rtl/ and flow scripts are unchanged, so `make`
 still rebuilds release 1.0), the review of the change (B1 to B7 in
 doc/design_review.rst), the ECO's design file eco/design.json, its sign-off
-configuration signoff/psc_black.toml and the ECO stages under eco/. On the
-patched RTL, `signoff run signoff/psc_black.toml --only
-lock,design,bench,coverage,mutants` passes (bench 15 of 15, 1.985 pixels a cycle
-with four distinct levels; run black-rtl-keep, commit ee945d2).
+configuration signoff/psc_black.toml, the ECO stages under eco/ and the ECO's
+views under views/black.
 
-The first routed ECO (scripts of commit e1541de) was taken to GDS in 29 min and
-judged by `signoff run signoff/psc_black.toml --only logic,timing,layout,goals`
-(run black-eco, runs/black-eco.rst): the final netlist is proved equal to the
-new synthesis and to the patched RTL and no slack is negative, but it fails
-routing (255 rule violations and 34 shorts that the ECO's router did not see),
-electrical (58 pins over the slew limit), frozen (a stale table) and the setup
-goal (+3.9 ps against +10 ps); nets_rerouted was 887 against the goal of
-1,110. The patch and the route stage have been changed since (runs/black-eco.rst,
-Changes after the first routed ECO, and Routing): repair with slew margins,
-taps that read an old inverter's input, and detailed routing in place on the
-patched database. Its first run stopped on a router error (DRT-1231, a pin
-without access on an untouched net) after 31 min; its second, with that net
-rerouted, and its third ended with no router violation but with 684 of the
-821 changed nets unrouted, since the incremental global route gave them no
-guides; the in-place route as committed does not work. No layout of the changed ECO has been extracted, timed
-or judged, and the ECO's views are not committed.
-The items that stand open are listed in signoff/pending.
+Run black-eco-5 (runs/black-eco.rst) built the ECO with the scripts of commit
+3bac983 on release 1.0's final database (rebuilt by `make finish` from an empty
+build folder), in 24 min from routed release 1.0 to the ECO's GDS, and
+`signoff run signoff/psc_black.toml -j 10 --record` on it ended
+`SIGNOFF PASS psc_black: 31 passed; not applicable: antenna, levels, record`. Setup +20.2 ps (SS) and hold +12.0 ps (FF) over both modes and
+all corners meet the guard band goals of 10 and 8 ps; nets_rerouted is 1,037
+against the goal of 1,110 (2% of the nets), cells_added 751, cells_removed 66,
+cells_resized 209, cells_moved 0. The ECO's abstract equals views/psc.lef below
+its header (`make black-abstract`), and the own checks on the ECO (`make black-own-checks`) pass. `make signoff RELEASE=1`,
+which rebuilds both releases from a clean checkout (about three hours here), has
+not been run for release 1.1, so a byte-for-byte repeat from committed files is
+not shown. Figures of release 1.1 come from run black-eco-5 at commit 3bac983;
+the targets table further below is release 1.0's.
+
+| Release 1.1 target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS psc_black | SIGNOFF PASS, 31 passed | black-eco-5 | met on a build of this machine; no release run |
+| Setup, both modes, SS/TT/FF | at least 0; guard band 10 ps | +20.2 ps (function mode, SS) | black-eco-5 | met with the guard band |
+| Hold, both modes, SS/TT/FF | at least 0; guard band 8 ps | +12.0 ps (FF) | black-eco-5 | met with the guard band |
+| nets_rerouted | at most 2% of the nets (1,110) | 1,037 | black-eco-5 | met |
+| cells_added, cells_removed, cells_resized | recorded | 751, 66, 209 (cells_moved 0) | black-eco-5 | recorded |
+| [frozen]: ports, pins, pin order, outline, placement, clock tree | held, removed cells and new flops excepted | pass | black-eco-5 | met |
+| ECO stage time | under one hour at the pinned thread counts | 24 min 3 s | black-eco-5 | met |
+| Abstract | equal to release 1.0's | equal below the header; rebuilt check pass | black-eco-5, make black-abstract | met |
+| Release 1.0 tests on the ECO | same output | bench 15 of 15 on the patched RTL, gatesim 24 of 24 on the ECO's synthesised and final netlists | black-eco-5 | met |
+| `make signoff RELEASE=1` | from a clean checkout | not run | none | open |
+
+signoff/pending is empty: no item of either configuration stands open there.
 
 What is handed over for release 1.0, all built by `make views` under build/views from the final
 database:

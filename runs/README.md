@@ -25,7 +25,7 @@ the kit's typical-only view with a 10% derate.
 | views-first-pass | hand-off views of the first-pass database | views and their comparison | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-first-pass.rst |
 | views-closure | hand-off views of the closure database, committed in views/ | views, comparison and rebuilt check | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-closure.rst |
 | release-1.0 | release 1.0, commit b1f85e8, one `make signoff RELEASE=1` | GDS, views and whole sign-off with --release: SIGNOFF PASS, 31 passed, lock, rebuilt, faults and record judged; own checks pass | +40.2 sign-off | 0 | +12.0 sign-off | 0 (18.9%) | 0 router violations; sign-off drc pass | 8,164 cells (sign-off) | 47.4% | release-1.0.rst |
-| black-eco | release 1.1 ECO: first routed ECO with the scripts of e1541de, then the second patch of 34ee547 and its routes, on release 1.0's final database rebuilt from an empty build folder | first ECO: patch, route of the changed nets alone, fill, extraction, threshold ECO, GDS, `signoff --only logic,timing,layout,goals`; second patch: routing not finished | +3.9 (first ECO, sign-off) | n/a | +11.7 (first ECO, sign-off) | n/a | first ECO: 0 router violations, 255 rule violations and 34 shorts at sign-off | 665 added, 66 removed, 225 resized (first ECO, sign-off) | n/a | black-eco.rst |
+| black-eco | release 1.1 ECO on release 1.0's final database rebuilt from an empty build folder: first routed ECO (e1541de), in-place routes, then runs black-eco-2 to black-eco-5; black-eco-5 with the scripts of 3bac983 | ECO to GDS in 24 min, views, whole sign-off of psc_black with --record: SIGNOFF PASS, 31 passed; own checks and abstract comparison; no release run | +20.2 sign-off (black-eco-5) | 0 | +12.0 sign-off (black-eco-5) | n/a | 0 router violations; sign-off drc and routing pass (black-eco-5) | 751 added, 66 removed, 209 resized; nets_rerouted 1,037 (black-eco-5) | n/a | black-eco.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
