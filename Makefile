@@ -45,8 +45,13 @@ signoff-quick:
 # run to the end whatever the other gives. The views come first, so that
 # sign-off compares the committed ones with them.
 # RECORD=1 writes the runs' figures to runs/signoff.csv, and RELEASE=1 applies
-# the release bars, under which no pending item may stand.
+# the release bars, under which no pending item may stand. The sign-off command
+# refuses the two together (a release compares its figures with the record), so
+# make stops at once rather than after the build.
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+ifneq ($(and $(RECORD),$(RELEASE)),)
+$(error RECORD=1 and RELEASE=1 cannot be given together: the sign-off command compares a release with the record, which a run of its own writes)
+endif
 
 signoff: finish
 	$(MAKE) --no-print-directory -j 5 views

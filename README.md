@@ -181,7 +181,7 @@ placement of the release run. Other targets:
 | make four-state | a four-state Icarus run from an all-X start |
 | make cases | regenerates tests/cases from the reference model |
 | make synth, floorplan, place, cts, grt, route, eco, finish | the flow stages, each saved under build/psc and run again only when the content of its inputs changes |
-| make signoff | the flow to GDS and the hand-off views, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`), then the ECO and `signoff run signoff/psc_black.toml` beside its own checks; `RECORD=1` also writes runs/signoff.csv, and `RELEASE=1` applies the release bars (`--release`) |
+| make signoff | the flow to GDS and the hand-off views, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`), then the ECO and `signoff run signoff/psc_black.toml` beside its own checks; `RECORD=1` also writes runs/signoff.csv, and `RELEASE=1` applies the release bars (`--release`); the sign-off command refuses the two together, and make stops at once if both are given |
 | make own-checks | the own checks alone, on build/psc/final.odb |
 | make views | the hand-off views under build/views: GDS, LEF abstract, Liberty of both modes at SS, TT and FF (one mode and corner a session), netlist, SPEF and the SDC of both modes |
 | make compare-views | the hand-off views read back against the final database: the abstract against the outline and pins, both SDCs alone, each Liberty view against the block's own timing at its corner (about 10 min) |
