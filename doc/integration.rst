@@ -310,10 +310,11 @@ Release 1.1
 -----------
 
 Release 1.1 (black level per colour channel) is made as an ECO on release 1.0's
-final database. The sign-off command passed it on a build of this machine (run
-black-eco-5, runs/black-eco.rst), but no release run from a clean checkout has
-built it, so it is not yet a release; everything above is release 1.0's. What
-the ECO changes for the chip team:
+final database. It is commit 87cfe2c: the release run there (run release-1.1,
+runs/release-1.1.rst) rebuilt both releases from a clean checkout and signed
+both off, and the ECO's databases and views equal those of run black-eco-5
+(runs/black-eco.rst). Everything above is release 1.0's, which release 1.1
+keeps. What the ECO changes for the chip team:
 
 * Floorplan: nothing. The outline, the pins, their order and the placement of
   every release 1.0 cell are held by sign-off's frozen check, and the ECO's

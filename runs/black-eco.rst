@@ -21,8 +21,10 @@ sign-off command with signoff/psc_black.toml:
 - black-eco-5, the ECO scripts of commit 3bac983, with the
   flow's barred cells set in the patch session (section Release 1.1 build).
 
-Release 1.1 was not built by ``make signoff RELEASE=1`` from a clean checkout:
-see What failed or was not checked.
+Release 1.1's release run, ``make signoff RELEASE=1`` from a clean checkout at
+commit 87cfe2c, came after these runs and has a record of its own
+(runs/release-1.1.rst): it rebuilt the databases of run black-eco-5 byte for
+byte and signed both releases off.
 
 Patch
 -----
@@ -327,14 +329,10 @@ Figures (``black-eco/patch-eco-5.txt``, ``route-eco-5.txt``,
 What failed or was not checked
 ------------------------------
 
-- ``make signoff RELEASE=1`` was not run for release 1.1: the release run
-  rebuilds release 1.0 as well and takes about three hours here, which did
-  not fit. Release 1.1's sign-off stands on run black-eco-5, built from
-  release 1.0's final database of this machine's ``make finish`` (from an
-  empty build folder, in an earlier session) with the ECO scripts of the
-  commit that carries this record, and judged with ``--record`` but not
-  ``--release``. Whether ``make signoff`` repeats it byte for byte from a clean
-  checkout has not been shown.
+- When this record was written, ``make signoff RELEASE=1`` had not been run
+  for release 1.1, and run black-eco-5 was judged with ``--record`` but not
+  ``--release``. The release run came later (runs/release-1.1.rst): SIGNOFF
+  PASS on both releases, with the same databases as run black-eco-5.
 - The ECO's patch runs repair on placement estimates; the estimate's hold on
   the scan links can be 10 to 50 ps away from the routed figure (black-eco-2),
   so the scan-link guard rests on that one build's spread.

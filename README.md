@@ -30,44 +30,56 @@ levels`, every own check passing beside it, in 2 h 25 min (run release-1.0,
 runs/release-1.0.rst). The lock, the rebuilt views, the faults and the record were
 judged. It rebuilt the layout of
 run closure byte for byte (the same routed and final databases), so the targets
-below hold for release 1.0 as well. Commits after b1f85e8 change documents only.
+below hold for release 1.0 as well. Commits after b1f85e8 leave release 1.0's
+RTL, flow scripts and constraints as they are, and run release-1.1 rebuilt the
+same final database at commit 87cfe2c.
 
-Release 1.1 (black level per colour channel, as an ECO on release 1.0's layout)
-passes the sign-off command on a build of this machine but has had no release
-run, so there is no release 1.1 commit yet. What stands: the definition in
-doc/interface.rst and doc/plan.rst, the reference model and its cases, the RTL
-patch eco/rtl.patch (release 1.0's rtl/ and flow scripts are unchanged, so `make`
-still rebuilds release 1.0), the review of the change (B1 to B7 in
-doc/design_review.rst), the ECO's design file eco/design.json, its sign-off
-configuration signoff/psc_black.toml, the ECO stages under eco/ and the ECO's
-views under views/black.
+Release 1.1 (black level per colour channel, as an ECO on release 1.0's layout) is
+commit 87cfe2c, and is signed off. `make signoff RELEASE=1` ran once there, in the
+repository's own checkout with an empty build folder and the pinned thread counts
+(run release-1.1, runs/release-1.1.rst). It rebuilt release 1.0, then the ECO on
+release 1.0's final database, the views of both, and ran the sign-off command and
+the own checks on both, in 2 h 1 min, ending with `SIGNOFF PASS psc: 31 passed`,
+`SIGNOFF PASS psc_black: 32 passed; not applicable: antenna, levels`, both own
+checks passing and the ECO's abstract equal to release 1.0's. The lock, the
+rebuilt views, the faults (15 and 3), the record and, for the ECO, the frozen
+layout were judged. Every database of release 1.0 and of the ECO is byte for byte
+that of the earlier builds of runs closure and black-eco-5 (the global-route
+database excepted, whose log is the same), and the rebuilt views equal the
+committed ones, so the figures of run black-eco-5 (runs/black-eco.rst) hold for
+release 1.1. A first attempt with `RECORD=1` as well was refused by the sign-off
+command once both releases were built, since a release compares its figures with
+the record; make now stops at once on the two together. Commits after 87cfe2c
+change documents only.
 
-Run black-eco-5 (runs/black-eco.rst) built the ECO with the scripts of commit
-3bac983 on release 1.0's final database (rebuilt by `make finish` from an empty
-build folder), in 24 min from routed release 1.0 to the ECO's GDS, and
-`signoff run signoff/psc_black.toml -j 10 --record` on it ended
-`SIGNOFF PASS psc_black: 31 passed; not applicable: antenna, levels, record`. Setup +20.2 ps (SS) and hold +12.0 ps (FF) over both modes and
-all corners meet the guard band goals of 10 and 8 ps; nets_rerouted is 1,037
-against the goal of 1,110 (2% of the nets), cells_added 751, cells_removed 66,
-cells_resized 209, cells_moved 0. The ECO's abstract equals views/psc.lef below
-its header (`make black-abstract`), and the own checks on the ECO (`make black-own-checks`) pass. `make signoff RELEASE=1`,
-which rebuilds both releases from a clean checkout (about three hours here), has
-not been run for release 1.1, so a byte-for-byte repeat from committed files is
-not shown. Figures of release 1.1 come from run black-eco-5 at commit 3bac983;
-the targets table further below is release 1.0's.
+What release 1.1 is made of: the definition in doc/interface.rst and doc/plan.rst,
+the reference model and its cases, the RTL patch eco/rtl.patch (release 1.0's rtl/
+and flow scripts are unchanged, so `make` still rebuilds release 1.0), the review
+of the change (B1 to B7 in doc/design_review.rst), the ECO's design file
+eco/design.json, its sign-off configuration signoff/psc_black.toml, the ECO stages
+under eco/ and the ECO's views under views/black.
+
+Run black-eco-5 built the ECO with the scripts of commit 3bac983, in 24 min from
+routed release 1.0 to the ECO's GDS (26 min 27 s in run release-1.1, beside
+release 1.0's sign-off). Setup +20.2 ps (SS) and hold +12.0 ps (FF) over both
+modes and all corners meet the guard band goals of 10 and 8 ps; nets_rerouted is
+1,037 against the goal of 1,110 (2% of the nets), cells_added 751, cells_removed
+66, cells_resized 209, cells_moved 0. The targets table further below is release
+1.0's.
 
 | Release 1.1 target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS psc_black | SIGNOFF PASS, 31 passed | black-eco-5 | met on a build of this machine; no release run |
-| Setup, both modes, SS/TT/FF | at least 0; guard band 10 ps | +20.2 ps (function mode, SS) | black-eco-5 | met with the guard band |
-| Hold, both modes, SS/TT/FF | at least 0; guard band 8 ps | +12.0 ps (FF) | black-eco-5 | met with the guard band |
-| nets_rerouted | at most 2% of the nets (1,110) | 1,037 | black-eco-5 | met |
-| cells_added, cells_removed, cells_resized | recorded | 751, 66, 209 (cells_moved 0) | black-eco-5 | recorded |
-| [frozen]: ports, pins, pin order, outline, placement, clock tree | held, removed cells and new flops excepted | pass | black-eco-5 | met |
-| ECO stage time | under one hour at the pinned thread counts | 24 min 3 s | black-eco-5 | met |
-| Abstract | equal to release 1.0's | equal below the header; rebuilt check pass | black-eco-5, make black-abstract | met |
-| Release 1.0 tests on the ECO | same output | bench 15 of 15 on the patched RTL, gatesim 24 of 24 on the ECO's synthesised and final netlists | black-eco-5 | met |
-| `make signoff RELEASE=1` | from a clean checkout | not run | none | open |
+| Sign-off | SIGNOFF PASS psc_black | SIGNOFF PASS, 32 passed with --release | release-1.1 (black-eco-5: 31 passed with --record) | met |
+| Setup, both modes, SS/TT/FF | at least 0; guard band 10 ps | +20.2 ps (function mode, SS) | black-eco-5, release-1.1 | met with the guard band |
+| Hold, both modes, SS/TT/FF | at least 0; guard band 8 ps | +12.0 ps (FF) | black-eco-5, release-1.1 | met with the guard band |
+| nets_rerouted | at most 2% of the nets (1,110) | 1,037 | black-eco-5, release-1.1 | met |
+| cells_added, cells_removed, cells_resized | recorded | 751, 66, 209 (cells_moved 0) | black-eco-5, release-1.1 | recorded |
+| [frozen]: ports, pins, pin order, outline, placement, clock tree | held, removed cells and new flops excepted | pass | black-eco-5, release-1.1 | met |
+| ECO stage time | under one hour at the pinned thread counts | 24 min 3 s (26 min 27 s beside release 1.0's sign-off) | black-eco-5 (release-1.1) | met |
+| Abstract | equal to release 1.0's | equal below the header; rebuilt check pass | black-eco-5, release-1.1 | met |
+| Release 1.0 tests on the ECO | same output | bench 15 of 15 on the patched RTL, gatesim 24 of 24 on the ECO's synthesised and final netlists | black-eco-5, release-1.1 | met |
+| ECO faults | frame 0's offset for every frame, Gr and Gb swapped, each caught by a named bench run | both caught by bench run black_phases; moved abstract pin caught by make black-abstract | release-1.1 | met |
+| `make signoff RELEASE=1` | from a clean checkout | SIGNOFF PASS on both releases, own checks pass, 2 h 1 min | release-1.1 | met |
 
 signoff/pending is empty: no item of either configuration stands open there.
 

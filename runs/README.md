@@ -26,6 +26,7 @@ the kit's typical-only view with a 10% derate.
 | views-closure | hand-off views of the closure database, committed in views/ | views, comparison and rebuilt check | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-closure.rst |
 | release-1.0 | release 1.0, commit b1f85e8, one `make signoff RELEASE=1` | GDS, views and whole sign-off with --release: SIGNOFF PASS, 31 passed, lock, rebuilt, faults and record judged; own checks pass | +40.2 sign-off | 0 | +12.0 sign-off | 0 (18.9%) | 0 router violations; sign-off drc pass | 8,164 cells (sign-off) | 47.4% | release-1.0.rst |
 | black-eco | release 1.1 ECO on release 1.0's final database rebuilt from an empty build folder: first routed ECO (e1541de), in-place routes, then runs black-eco-2 to black-eco-5; black-eco-5 with the scripts of 3bac983 | ECO to GDS in 24 min, views, whole sign-off of psc_black with --record: SIGNOFF PASS, 31 passed; own checks and abstract comparison; no release run | +20.2 sign-off (black-eco-5) | 0 | +12.0 sign-off (black-eco-5) | n/a | 0 router violations; sign-off drc and routing pass (black-eco-5) | 751 added, 66 removed, 209 resized; nets_rerouted 1,037 (black-eco-5) | n/a | black-eco.rst |
+| release-1.1 | release 1.1, commit 87cfe2c, one `make signoff RELEASE=1` rebuilding release 1.0 and its ECO | GDS of both, views and whole sign-off of both with --release: SIGNOFF PASS psc (31 passed) and psc_black (32 passed), lock, rebuilt, faults, record and frozen judged; own checks pass; databases equal to runs closure and black-eco-5 | +40.2 psc, +20.2 psc_black | 0 | +12.0 both | 0 (18.9%) psc | 0 router violations; sign-off drc and routing pass on both | 751 added, 66 removed, 209 resized; nets_rerouted 1,037 | 47.4% psc | release-1.1.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
