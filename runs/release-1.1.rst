@@ -123,10 +123,31 @@ The own check compare-views read the ECO's views back against the ECO's final
 database (``release-1.1/black-compare.txt``): abstract, both constraints files and
 the six timing views pass, as they do for release 1.0 (``own-checks.txt``).
 
+More DRC draws
+--------------
+
+Two more DRC draws ran on the ECO's GDS of this run afterwards (``signoff run
+signoff/psc_black.toml -j 6 --only drc --seed N --out build/signoff/black-drc-N``,
+``release-1.1/drc-draws.txt``):
+
+=======  ==============  =============================================
+Draw     Windows judged  Result
+=======  ==============  =============================================
+default  65 of 322       pass, 3 of 3 items; 30,817 markers in 16 rules
+                         that stock blocks break too, not judged
+seed 1   65 of 322       pass, 3 of 3 items; 31,090 markers in 17 such rules
+seed 2   65 of 322       pass, 3 of 3 items; 30,705 markers in 18 such rules
+=======  ==============  =============================================
+
+Of the 195 window files of the three draws, 184 differ from one another, so the
+deck judged at least 184 windows and at most 195 (57 to 61%), and found nothing;
+which of them hold ECO cells was not counted.
+
 Not covered
 -----------
 
-As in run release-1.0: DRC was judged on the default draw of 65 of 322 windows; the
+As in run release-1.0: DRC was judged in the release run on the default draw of 65
+of 322 windows (with the two later draws, on at least 184 of the ECO's); the
 SRAM timing and power rest on its typical-only view; the pixel-rate and four-state
 checks have no fault of their own. The sign-off's fault runs worked on copies of
 the project without 99 built files over 1 MB (its note: the project is over 3 GB);
