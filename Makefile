@@ -11,6 +11,7 @@ include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include fast/fast.mk
 
 .PHONY: help ci signoff-quick signoff own-checks
 

@@ -849,3 +849,177 @@ Release 1.1 changes ingest and its configuration registers (``psc_ingest`` and
 macro is with chip integration, the change is made as an ECO on the release 1.0
 layout. ``rtl/`` stays as frozen, and the change is a patch that the build applies
 to a copy of it.
+
+1.2 GHz speed grade
+-------------------
+
+Release 1.2 is a faster speed grade of release 1.1: the same function, black level by
+channel included, closed at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, in the same outline
+with the same pins, so that it drops into the same place on the chip. It is a new
+hardening of release 1.1's RTL (``rtl/`` with the ECO's patch), synthesised at 833 ps
+and built in ``build/fast`` by the targets of ``fast/fast.mk``. The grade's settings
+(``fast/config.mk``) take release 1.0's settings and hook scripts and change only what
+the grade needs, so the outline, the SRAM placement, the pins and the supply grid come
+from the same floorplan and grid scripts. Releases 1.0 and 1.1 are built as before.
+Only the specification's clock and input stream budget change, and every other limit
+holds, the guard band of 10 ps of setup and 8 ps of hold included.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+==================================  ===========  ==========================================
+Interface or path                   Outside      Left inside the block
+==================================  ===========  ==========================================
+s_axis inputs and s_axis_tready     542 ps       291 ps less 28 ps of uncertainty (38 ps
+                                                 less than at 941 ps)
+m_axis outputs and m_axis_tready    400 ps       433 ps (108 ps less than at 941 ps)
+rst_n (function mode)               416 ps       half the period
+scan_en, scan_in, scan_out          250 ps       30% of the period, as before
+(function mode)
+every port in shift mode            2.0 ns       of the 10 ns shift period, unchanged
+register to register                --           805 ps less setup time and skew
+==================================  ===========  ==========================================
+
+The grade's constraints are ``constraints/fast/func.sdc``, which differs from release
+1.0's only in these figures. Shift mode keeps ``constraints/shift.sdc``.
+
+Path classes
+~~~~~~~~~~~~
+
+We timed release 1.0's and release 1.1's final databases with the grade's constraints
+and their own extracted parasitics, with no repair (run fast-probe, the flow's slow
+corner with the clock propagated). Each class below gives its worst slack at sign-off
+in run closure, at 833 ps on release 1.1's layout, and how the grade closes it.
+
+==============================  ==========  ==========  ===========================================
+Class (worst path)              941 ps      833 ps      How the grade closes it
+==============================  ==========  ==========  ===========================================
+input port to register          +40.2 ps    -0.1 ps     register clocked near the mean at FF as
+(``s_axis_tdata`` to                                    well as at SS, so that hold needs fewer
+``input_data``)                                         buffers on the port path (below)
+register to register            +63.2 ps    -44.8 ps    synthesis at 833 ps and SLVT by the
+(``reference`` to                                       repairs
+``u_agree/fallback_1``)
+composite select (``group_0``   +84.2 ps    -24.5 ps    as above
+to ``composite_1``)
+gain product (``level_gain``    +72.4 ps    -35.6 ps    as above
+to ``product_round``)           (1)         (2)
+black level (``input_user``,    +20.2 ps    -87.8 ps    a new placement of the select beside the
+``row_start`` and the phases    (3)                     subtractor, synthesis at 833 ps, SLVT; an
+to ``gen_sample[*].level``)                             RTL change if the first placement misses
+reset to the level registers    --          -57.9 ps    the reset's buffer tree, built anew
+(``u_config/black_level``)
+``m_axis_tready`` to the        +55.2 ps    -53.3 ps    a buffer tree for the 40 enables, hold
+output skid registers           (1)                     buffers kept off the path, register
+                                                        clocked near the mean
+row store access                +102.6 ps   -5.4 ps     synthesis at 833 ps
+``s_axis_tready`` out           +100.0 ps   +63.1 ps    nothing needed
+output data to ``m_axis``       --          +212.4 ps   nothing needed
+SRAM to window file             +241.6 ps   +133.6 ps   nothing needed (one cycle, no exception)
+window read to lane             +220.9 ps   +112.9 ps   nothing needed (one cycle, no exception)
+==============================  ==========  ==========  ===========================================
+
+(1) The flow's slow corner at 941 ps, run fast-probe, since sign-off lists only the worst
+path of each check. (2) Release 1.0's layout, on which the class is not hidden behind the
+black level. (3) Run black-eco-5, at the ECO's frozen placement.
+
+Two classes need more than synthesis and threshold voltage, and both are port classes.
+On release 1.1's layout the input register ``input_data[70]`` is clocked 40 ps after
+the reference register at FF (252.6 against 212.5 ps), because its leaf buffer sits at
+the end of a long wire at the west edge, and wire delay is the same at every corner
+while cell delay halves from SS to FF. With the input budget's minimum of 0 ps counted
+from the mean arrival, hold at FF then needs six BUFx2 on the path, which take 171 ps
+at SS out of the 263 ps left for the pin, the wire and the register. The output skid
+register ``spare_beat[2]`` has a hold buffer of 41 ps on its ``m_axis_tready`` path
+for the same reason. So the grade judges its tree by the port registers' arrival
+against the mean at both corners, and gives the port registers leaf buffers near
+them if the first tree leaves them late at FF. Every hold buffer taken off a port path
+gives back about 28 ps of setup at SS.
+
+Black level
+~~~~~~~~~~~
+
+The black level path is the likeliest class to need a change of the RTL. The plan's
+mapping of ``psc_ingest`` alone (Ingest and configuration) gives 790 ps of arrival
+without wires, which leaves +3 ps at 833 ps before any wire. On release 1.1's layout
+the path misses by 87.8 ps, but 90 ps of that is skew between the launching register
+(clocked at 449 ps) and the capturing one (360 ps) in the ECO's layout, and it runs
+through release 1.0's subtractor, a ripple chain of six MAJx2 stages at 30 ps each, and
+cells that are all SLVT already. A new hardening maps the select and the subtractor
+together for 833 ps and places them with their registers.
+
+We decide at the grade's first placement, after its setup repair. Routing took about
+18 ps off the placement's estimate at SS in run first-pass, and the guard band asks
+10 ps more, so the class must have at least +30 ps there. If it has less, the grade
+gets an RTL patch of its own, applied after the ECO's patch to the grade's copy only.
+The preferred change subtracts each of the four levels from every sample in parallel
+and lets the channel select the result, so that the select lines reach only the last
+4:1 select and the latency is unchanged. The other choice selects the levels of a
+beat's slots in a stage of their own ahead of the subtraction, which adds a cycle to
+ingest and must be checked against the input FIFO's credit count. Either change is
+reviewed as release 1.1's was, and the bench, the mutants, coverage and equivalence
+run on the patched RTL.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT only, as in release 1.0, and the repairs swap SLVT in
+where timing needs it (0.35% of the cells in run closure). An SLVT cell is about 15%
+faster than LVT at SS (NAND2xp5 7.6 against 9.0 ps at the smallest load, SDFHx1 clock
+to output 43.5 against 53.1 ps), so a path of 750 ps of cells gains up to about 110 ps
+when all of it is SLVT. At 833 ps about 260 endpoints fail on release 1.1's layout by up
+to 88 ps, and release 1.1's ECO swapped 129 cells for 59 ps on its worst path. We
+therefore expect a few thousand SLVT cells, 2 to 8% of the cells, and plan for at most
+10%, well inside the specification's 28%.
+
+SLVT leaks 6.3 times as much as LVT at SS, 10.4 times at TT and 12.8 times at FF
+(NAND2xp5). The standard cells leaked 0.458, 0.047 and 0.027 mW at SS, TT and FF in run
+closure, and the SRAMs 1.031 mW at every corner, so the cells' leakage grows as below
+with the SLVT share:
+
+==========  ==========  ==========  ==========
+SLVT share  SS (mW)     TT (mW)     FF (mW)
+==========  ==========  ==========  ==========
+0.35%       0.458       0.047       0.027
+5%          0.58        0.069       0.043
+10%         0.70        0.091       0.059
+28%         1.14        0.17        0.12
+==========  ==========  ==========  ==========
+
+Even at the limit the block's leakage stays below 2.2 mW at SS with the SRAMs. Dynamic
+power scales with the clock, 13% more than at 941 ps on the same workload.
+
+Hold at FF
+~~~~~~~~~~
+
+An SLVT register launches about 3.4 ps sooner at FF (SDFHx1 25.4 against 28.8 ps) and
+SLVT logic on a short path is about 15% faster, so every swap can take hold slack from
+the paths that the swapped cell starts or lies on. The repairs after the tree, at
+global route and in the ECO fix hold after every swap, to the same 12 ps margin as
+release 1.0, and sign-off times hold at FF alone, so a swap that breaks hold cannot
+pass unseen. The flow keeps its registers LVT unless a repair swaps one, and the run
+records give the registers' threshold voltage mix.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins hang on the register tree as in release 1.0, so the SRAMs lead the
+flops by about the same 17 to 22 ps. A lead helps the read path into the window file
+and hold at the SRAM inputs, and costs setup into the SRAM inputs.
+On release 1.1's layout at 833 ps the read path has +133.6 ps and the worst SRAM input
+(``gen_bank[3]`` ``ce_in``) +62.7 ps of setup, and the worst SRAM input hold at FF is
++8.4 ps (``gen_bank[2]`` ``wd_in[45]``), which does not depend on the period. Any lead
+from 0 to about 50 ps thus leaves both setup sides above the guard band, so the tree
+keeps release 1.0's structure. Every figure through the SRAM rests on its typical-only
+view with a 10% derate, and is an estimate.
+
+Power grid and shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's. The static drop was 1.46% (10.2 mV) at 70.4 mW in run
+closure. At 833 ps the cells' and the SRAMs' dynamic power grow by 13% (about 50.9
+against 45.3 mW) and the 24 mW that the specification counts for the SRAMs stays, so
+we expect about 77 mW and a drop near 1.6%, against the 3% limit. Shift mode stays at
+100 MHz with its own constraints, and its hold at FF is the function mode's, since
+hold does not depend on the period. The flow times the shift paths at the function
+period with ``scan_en`` free, as release 1.0 does.

@@ -427,7 +427,7 @@ Checks on the layout
 ``make signoff`` rebuilds the layout to GDS, runs ``signoff run signoff/psc.toml``
 on the whole design, and runs the project's own checks on the final database with
 ``scripts/own_checks.sh``, which prints a line a check and holds each failure
-against ``signoff/pending`` (rows without a colon). Each own check was seen to fail
+against ``tb/pending``, the project's one list of open items (rows without a colon). Each own check was seen to fail
 on the bad input named in its script's header.
 
 ==================  ================================  =============================================

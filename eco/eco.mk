@@ -138,7 +138,7 @@ black-abstract:
 
 # The own checks on the ECO's final database, its views and its patched RTL
 black-own-checks: black-rtl
-	OWN_VIEWS=$(BLACK_DIR)/views OWN_RTL=$(BLACK_DIR)/rtl OWN_PENDING=eco/pending \
+	OWN_VIEWS=$(BLACK_DIR)/views OWN_RTL=$(BLACK_DIR)/rtl OWN_KEY_PREFIX=black- \
 	  OWN_RATE_RUN="+test=black_workload +figure=pixels_per_cycle +steady_input" \
 	  scripts/own_checks.sh $(BLACK_DIR)/final.odb $(BLACK_DIR)/final.spef $(BLACK_DIR)/final.v; \
 	status=$$?; $(MAKE) --no-print-directory black-abstract || status=1; exit $$status

@@ -17,22 +17,32 @@ override FLOW_CORES := 8
 BLOCK_DIR = build/psc
 VIEW_DIR = build/views
 ORFS_HOME = build/flow
+# The design, its ORFS settings and its function-mode constraints. The speed
+# grade (fast/fast.mk) runs these rules again with its own, in a folder of its
+# own; the defaults are release 1.0's.
+DESIGN_FILE = design.json
+FLOW_CONFIG = flow/config.mk
+FLOW_CONFIG_FILES = flow/config.mk
+FLOW_SDC = constraints/func.sdc
+MODE_SDC_func = $(FLOW_SDC)
+MODE_SDC_shift = constraints/shift.sdc
 ORFS_RESULTS = $(ORFS_HOME)/results/asap7/psc/base
 ORFS_LOGS = $(ORFS_HOME)/logs/asap7/psc/base
 ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_HOME)) NUM_CORES=$(1)
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ORFS_HOME)) NUM_CORES=$(1)
 ORFS = $(call ORFS_AT,$(FLOW_CORES))
 
-RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.v))
+RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null),$(wildcard rtl/*.v))
 
 # A stage runs again when the content of its inputs changes. Each key holds a
 # hash of the inputs, of the stage's own section of flow/config.mk and of the
 # previous stage's key, and is rewritten only when that hash changes, so fresh
 # checkout dates do not matter. Settings above the first stage heading count
-# as synthesis settings.
-config_section = awk 'BEGIN { keep = ("$(1)" == "Synthesis") } \
+# as synthesis settings. With several settings files, each file's own top
+# counts as synthesis settings.
+config_section = awk 'FNR == 1 { keep = ("$(1)" == "Synthesis") } \
 	/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finish)$$/ { keep = ($$0 == "\# $(1)") } \
-	keep' flow/config.mk
+	keep' $(FLOW_CONFIG_FILES)
 
 define stage_key
 	@mkdir -p $(@D)
@@ -48,7 +58,7 @@ define restore
 	cp $(BLOCK_DIR)/$(1).sdc $(ORFS_RESULTS)/$(2).sdc
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish views update-views images stage_inputs check-place check-floorplan
+.PHONY: synth floorplan place cts grt route eco finish views update-views images stage_inputs check-place check-floorplan vars-file
 
 PLACED_ODB = $(BLOCK_DIR)/place.odb
 
@@ -64,7 +74,7 @@ finish: $(BLOCK_DIR)/final.odb
 stage_inputs:
 
 $(BLOCK_DIR)/synth.key: stage_inputs
-	$(call stage_key,$(RTL_FILES) constraints/func.sdc,Synthesis)
+	$(call stage_key,$(RTL_FILES) $(FLOW_SDC),Synthesis)
 
 $(BLOCK_DIR)/floorplan.key: $(BLOCK_DIR)/synth.key stage_inputs
 	$(call stage_key,$< flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,Floorplan)
@@ -175,14 +185,15 @@ $(VIEW_DIR)/psc.lef: $(BLOCK_DIR)/final.odb flow/views.tcl
 	@mkdir -p $(VIEW_LOGS)
 	PSC_VIEW=abstract $(VIEW_SESSION) $(call view_log,abstract)
 
-$(VIEW_DIR)/psc_%.sdc: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tcl flow/libraries.tcl constraints/%.sdc
+$(VIEW_DIR)/psc_%.sdc: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tcl flow/libraries.tcl $(MODE_SDC_func) $(MODE_SDC_shift)
 	@mkdir -p $(VIEW_LOGS)
-	PSC_VIEW=constraints PSC_VIEW_MODE=$* $(VIEW_SESSION) $(call view_log,$*_sdc)
+	PSC_VIEW=constraints PSC_VIEW_MODE=$* PSC_VIEW_SDC=$(MODE_SDC_$*) $(VIEW_SESSION) $(call view_log,$*_sdc)
 
 $(VIEW_DIR)/psc_%.lib: $(BLOCK_DIR)/final.odb $(VIEW_DIR)/psc.spef flow/views.tcl flow/libraries.tcl \
-	constraints/func.sdc constraints/shift.sdc
+	$(MODE_SDC_func) $(MODE_SDC_shift)
 	@mkdir -p $(VIEW_LOGS)
 	PSC_VIEW=timing PSC_VIEW_MODE=$(word 1,$(subst _, ,$*)) PSC_VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PSC_VIEW_SDC=$(MODE_SDC_$(word 1,$(subst _, ,$*))) \
 	  $(VIEW_SESSION) $(call view_log,$*)
 
 # The committed abstract and Liberty views, which sign-off holds equal to the
@@ -191,12 +202,16 @@ update-views: $(VIEW_DIR)/psc.lef $(VIEW_LIBERTY)
 	@mkdir -p views
 	cp $^ views/
 
+# The flow's variables as a shell file, for scripts run outside a stage
+vars-file:
+	$(ORFS) vars >/dev/null
+
 # Placement gate: constraints in both modes, legality and supplies
 check-place: $(PLACED_ODB)
 	$(ORFS) vars
 	. $(ORFS_HOME)/objects/asap7/psc/base/vars.sh; \
-	for mode in func shift; do \
-		CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_DB=$< \
+	for entry in func:$(MODE_SDC_func) shift:$(MODE_SDC_shift); do \
+		CHECK_MODE=$${entry%%:*} CHECK_SDC=$${entry#*:} CHECK_DB=$< \
 		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/check_placed.tcl || exit 1; \
 	done
 

@@ -13,14 +13,18 @@ foreach corner {slow fast} {
 }
 read_db $::env(REPORT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
 if {[info exists ::env(REPORT_SPEF)]} {
     read_spef $::env(REPORT_SPEF)
 } else {
-    set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
     estimate_parasitics -placement
 }
 unset -nocomplain ::env(PSC_SCAN_FREE)
-read_sdc constraints/func.sdc
+# REPORT_SDC names the function-mode constraints (default constraints/func.sdc).
+read_sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "constraints/func.sdc"}]
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 # Path classes, the first match wins
 set classes {

@@ -37,6 +37,8 @@ if {$kind eq "abstract"} {
 
 set mode $::env(PSC_VIEW_MODE)
 set spef $::env(PSC_VIEW_SPEF)
+# PSC_VIEW_SDC names the mode's constraints (default constraints/MODE.sdc).
+set sdc [expr {[info exists ::env(PSC_VIEW_SDC)] ? $::env(PSC_VIEW_SDC) : "constraints/$mode.sdc"}]
 set ::clock_tree_built 1
 unset -nocomplain ::env(PSC_SCAN_FREE)
 
@@ -54,7 +56,7 @@ if {$kind eq "constraints"} {
     foreach corner {SS TT FF} {
         read_spef -corner $corner $spef
     }
-    read_sdc constraints/$mode.sdc
+    read_sdc $sdc
     write_sdc -no_timestamp $view_dir/psc_$mode.sdc.tmp
     stamp $view_dir/psc_$mode.sdc [list "psc $mode mode constraints after the clock tree, read on $origin" \
         "with $spef, $target"] "#" "#" ""
@@ -71,7 +73,7 @@ read_db $database
 # write_timing_model counts the clock port's driving cell into every arc, so the constraints are read without it.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-read_sdc constraints/$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The timer keeps each net's reduced parasitics from the time they were read,

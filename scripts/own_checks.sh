@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's own checks on the final database, against signoff/pending
+# The project's own checks on the final database, against tb/pending
 set -uo pipefail
 
 usage="usage: scripts/own_checks.sh [DB [SPEF [NETLIST]]]
@@ -7,12 +7,15 @@ Runs each of the project's own checks (make targets) on the routed database DB
 (default build/psc/final.odb), its extracted parasitics SPEF (default
 build/psc/final.spef) and its netlist NETLIST (default build/psc/final.v), and
 prints one line a check. A check that fails passes here only while
-signoff/pending holds a row under its name (a key without a colon); a row whose
-check passes is an error too, as it is for the sign-off command's own rows.
+tb/pending, the project's one list of open items, holds a row under its key (a
+key without a colon: the check's name, after OWN_KEY_PREFIX for the ECO and the
+speed grade); a row whose check passes is an error too, as it is for the
+sign-off command's own rows.
 Logs go to build/checks/own/NAME.log. Exits 1 on any error. For another
 design, OWN_VIEWS names its view folder, OWN_RTL its RTL folder and
-OWN_PENDING its pending list, OWN_RATE_RUN the bench run of
-pixel-rate.
+OWN_PENDING its pending list, OWN_KEY_PREFIX the prefix of its keys there,
+OWN_RATE_RUN the bench run of pixel-rate, OWN_SDC its function-mode
+constraints and OWN_PERIOD_NS its clock period in ns.
 To see it fail, name a database that does not exist:
   scripts/own_checks.sh build/psc/none.odb"
 case "${1:-}" in
@@ -24,7 +27,8 @@ cd "$root"
 db=${1:-build/psc/final.odb}
 spef=${2:-build/psc/final.spef}
 netlist=${3:-build/psc/final.v}
-pending=${OWN_PENDING:-signoff/pending}
+pending=${OWN_PENDING:-tb/pending}
+prefix=${OWN_KEY_PREFIX:-}
 views=${OWN_VIEWS:-build/views}
 rtl=${OWN_RTL:-rtl}
 logs=build/checks/own
@@ -60,9 +64,9 @@ for entry in "${checks[@]}"; do
     make --no-print-directory $command > "$logs/$name.log" 2>&1
     result=$?
   fi
-  if reason=$(pending_reason "$name"); then
+  if reason=$(pending_reason "$prefix$name"); then
     if [ $result -eq 0 ]; then
-      echo "ERROR $name: passes, but signoff/pending holds a row for it"
+      echo "ERROR $name: passes, but $pending holds a row $prefix$name for it"
       errors=$((errors + 1))
     else
       echo "OPEN  $name: failed, pending: $reason"

@@ -1,0 +1,64 @@
+# psc function mode of the 1.2 GHz speed grade (times in ps, loads in fF)
+#
+# The same constraints as constraints/func.sdc of the 1.0625 GHz part, with the
+# grade's clock of 833 ps, its input stream budget of 542 ps (65% of the
+# period) and the budgets that the project gives rst_n and the scan ports scaled
+# to the period. constraints/func.sdc stays as it is, since releases 1.0 and 1.1
+# are built from it byte for byte.
+
+# Clock
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+# scan_en is held low in function mode. The flow reads this file with
+# PSC_SCAN_FREE set, so that shift paths are timed at this period too and get
+# hold repair.
+if {![info exists ::env(PSC_SCAN_FREE)]} {
+    # Function mode: no scan shift
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its delays get 10% either way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Input stream
+set s_axis_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$outside -max 542 $s_axis_in
+set_input_delay {*}$outside -min 0 $s_axis_in
+set_output_delay {*}$outside -max 542 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# Output stream
+set m_axis_out [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$outside -max 400 $m_axis_out
+set_output_delay {*}$outside -min 0 $m_axis_out
+set_input_delay {*}$outside -max 400 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+
+# Reset
+# rst_n is registered at the north edge, so half the period is left outside.
+set_input_delay {*}$outside -max 416 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+# Shift mode has its own file. Here the scan ports get a budget that keeps the
+# scan_en tree and the chain ends short enough for the functional period.
+set scan_in_ports [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 250 $scan_in_ports
+set_input_delay {*}$outside -min 0 $scan_in_ports
+set_output_delay {*}$outside -max 250 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

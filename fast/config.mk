@@ -1,0 +1,33 @@
+# ORFS settings of the 1.2 GHz speed grade of psc
+#
+# The grade is a new hardening of release 1.1's RTL at 833 ps. It takes
+# release 1.0's settings and hook scripts as they stand (flow/config.mk), so
+# the outline, the SRAM placement, the pins and the supply grid come from the
+# same scripts (flow/floorplan.tcl, flow/pdn.tcl), and sets here only what the
+# grade changes. Release 1.0's settings file is not edited for the grade.
+
+GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+GRADE_PROJECT_DIR := $(abspath $(GRADE_DIR)/..)
+
+# Sources: the grade's copy of the RTL, written by make fast-rtl (release 1.0's
+# rtl/ with eco/rtl.patch and then any patch of the grade's own)
+GRADE_RTL := $(shell cd $(GRADE_PROJECT_DIR) && python3 -c 'import json; print(" ".join(json.load(open("fast/design.json"))["files"]))' 2>/dev/null)
+export VERILOG_FILES = $(addprefix $(GRADE_PROJECT_DIR)/,$(GRADE_RTL))
+
+include $(GRADE_PROJECT_DIR)/flow/config.mk
+
+# The grade's constraints: 833 ps, and the input stream at 542 ps outside
+export SDC_FILE = $(GRADE_PROJECT_DIR)/constraints/fast/func.sdc
+export PSC_SDC = $(GRADE_PROJECT_DIR)/constraints/fast/func.sdc
+
+# Synthesis
+
+# Floorplan
+
+# Placement
+
+# Clock tree
+
+# Routing
+
+# Finish

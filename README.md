@@ -20,7 +20,7 @@ guard band on one clean rebuild, and the release run repeated it.
 4bc3d37 in the repository's own checkout beside the lock folder, with an empty build
 folder, and ended with `SIGNOFF PASS psc: 28 passed`, the lock compared, and all
 seven own checks passing beside it, in 2 h 24 min (run closure, runs/closure.rst).
-Its figures are recorded in runs/signoff.csv. Nothing stands in signoff/pending.
+Its figures are recorded in runs/signoff.csv. Nothing stood open then.
 The figures below come from that run unless the run column names another.
 
 Release 1.0 is commit b1f85e8. `make signoff RELEASE=1` ran once there, in the
@@ -81,7 +81,7 @@ modes and all corners meet the guard band goals of 10 and 8 ps; nets_rerouted is
 | ECO faults | frame 0's offset for every frame, Gr and Gb swapped, each caught by a named bench run | both caught by bench run black_phases; moved abstract pin caught by make black-abstract | release-1.1 | met |
 | `make signoff RELEASE=1` | from a clean checkout | SIGNOFF PASS on both releases, own checks pass, 2 h 1 min | release-1.1 | met |
 
-signoff/pending is empty: no item of either configuration stands open there.
+tb/pending, the project's one list of open items (the sign-off command takes one list, and the bench's folder holds it), is empty: no item of any configuration stands open there.
 
 What is handed over for release 1.0, all built by `make views` under build/views from the final
 database:
