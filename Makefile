@@ -20,20 +20,28 @@ help:
 	@echo "make signoff     full rebuild to GDS, sign-off and the own checks"
 	@echo "make views       hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC"
 
-# Landing checks. The sign-off command's RTL groups of release 1.0, then the
-# ECO's lock, design and bench, run beside the flow to placement and its gates,
-# in folders of their own; both run to the end whatever the other gives, and
-# the RTL groups' log follows.
-ci: model-test cases-check black-rtl
+# Landing checks. The sign-off command's RTL groups of release 1.0, the ECO's
+# lock, design and bench, and the speed grade's lock and design, run beside the
+# flows of release 1.0 and of the grade to placement and their gates, each in a
+# folder of its own; every part runs to the end whatever the others give, and
+# the logs follow.
+ci: model-test cases-check black-rtl fast-rtl
 	@mkdir -p build/ci; status=0; \
-	{ $(SIGNOFF) run signoff/psc.toml -j 6 --only lock,design,bench,coverage,mutants \
+	{ $(SIGNOFF) run signoff/psc.toml -j 4 --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-rtl; first=$$?; \
-	  $(SIGNOFF) run signoff/psc_black.toml -j 6 --only lock,design,bench \
-	    --out build/signoff/ci-black || exit 1; exit $$first; } > build/ci/rtl.log 2>&1 & rtl=$$!; \
+	  $(SIGNOFF) run signoff/psc_black.toml -j 4 --only lock,design,bench \
+	    --out build/signoff/ci-black; second=$$?; \
+	  $(SIGNOFF) run signoff/psc_fast.toml -j 4 --only lock,design \
+	    --out build/signoff/ci-fast || exit 1; [ $$first -eq 0 ] && [ $$second -eq 0 ]; } > build/ci/rtl.log 2>&1 & rtl=$$!; \
+	{ $(MAKE) fast-place && \
+	  $(SIGNOFF) run signoff/psc_fast.toml --early $(FAST_DIR)/place.odb --out build/signoff/ci-fast-early && \
+	  $(MAKE) fast-check-floorplan; } > build/ci/fast.log 2>&1 & fast=$$!; \
 	{ $(MAKE) place && $(MAKE) check-place && \
 	  $(SIGNOFF) run signoff/psc.toml --early $(PLACED_ODB) && \
 	  $(MAKE) check-floorplan; } || status=1; \
+	wait $$fast || status=1; \
 	wait $$rtl || status=1; \
+	echo "== speed grade to placement"; cat build/ci/fast.log; \
 	echo "== sign-off RTL groups"; cat build/ci/rtl.log; \
 	exit $$status
 

@@ -872,7 +872,8 @@ Interface or path                   Outside      Left inside the block
 ==================================  ===========  ==========================================
 s_axis inputs and s_axis_tready     542 ps       291 ps less 28 ps of uncertainty (38 ps
                                                  less than at 941 ps)
-m_axis outputs and m_axis_tready    400 ps       433 ps (108 ps less than at 941 ps)
+m_axis outputs and m_axis_tready    400 ps       433 ps less 28 ps of uncertainty, so
+                                                 405 ps (108 ps less than at 941 ps)
 rst_n (function mode)               416 ps       half the period
 scan_en, scan_in, scan_out          250 ps       30% of the period, as before
 (function mode)
@@ -928,30 +929,65 @@ On release 1.1's layout the input register ``input_data[70]`` is clocked 40 ps a
 the reference register at FF (252.6 against 212.5 ps), because its leaf buffer sits at
 the end of a long wire at the west edge, and wire delay is the same at every corner
 while cell delay halves from SS to FF. With the input budget's minimum of 0 ps counted
-from the mean arrival, hold at FF then needs six BUFx2 on the path, which take 171 ps
-at SS out of the 263 ps left for the pin, the wire and the register. The output skid
-register ``spare_beat[2]`` has a hold buffer of 41 ps on its ``m_axis_tready`` path
-for the same reason. So the grade judges its tree by the port registers' arrival
-against the mean at both corners, and gives the port registers leaf buffers near
-them if the first tree leaves them late at FF. Every hold buffer taken off a port path
-gives back about 28 ps of setup at SS.
+from the mean arrival, hold at FF then needs six BUFx2 on the path. The input budget
+adds up as below (SS, late derate 1.05):
+
+====================================================  ==========
+Part of the input path                                Time (ps)
+====================================================  ==========
+left after 542 ps outside and 28 ps of uncertainty    263
+SDFHx1 setup time (LVT, 20 ps slews)                  -24.1
+driving cell BUFx2_ASAP7_75t_R                        -27.7
+input buffer (LVT BUFx2)                              -26.8
+six hold buffers                                      -179.6
+left for the wire and the capture clock's derate      +4.8
+====================================================  ==========
+
+Run fast-probe measured -0.1 ps there. A hold BUFx2 gives about 15 ps at FF and costs about
+29 ps at SS, so every picosecond by which an input register lags the mean at FF costs
+about 2 ps of setup at SS. Sign-off's rule for port registers (5% of the period or
+30 ps of the mean on this kit) allows 41.7 ps at 833 ps, and ``input_data[70]`` lags
+by 40.1 ps, so that rule is no bound for the grade. Every register on an ``s_axis``
+input and on ``m_axis_tready`` must sit within 25 ps of the mean at both SS and FF.
+That keeps at least one hold buffer fewer than now and gives about +30 ps. The bound
+is checked on the grade's first tree, before any timing repair, and the port
+registers get leaf buffers of their own beside them where it is not met.
+
+The output skid register ``spare_beat[2]`` has a hold buffer of 41 ps (43.1 ps
+derated) on its ``m_axis_tready`` path for the same reason. Taking it off leaves
+-10.2 ps, so the ready path also needs a buffer tree for its 40 enables at least one
+level (about 28 ps) shorter than now, with the skid registers inside the same 25 ps
+bound.
+
+Threshold-voltage swaps cannot close the port classes. Swapping the six hold buffers
+of an input path to SLVT saves about 30 ps at SS but loses 12 ps of hold at FF, and
+the hold repair then adds a buffer back, for a net gain of -1 to +3 ps. The grade
+closes these classes by the clock placement above and by taking hold buffers off, and
+its own ECO leaves cells on port paths at their threshold voltage.
 
 Black level
 ~~~~~~~~~~~
 
 The black level path is the likeliest class to need a change of the RTL. The plan's
 mapping of ``psc_ingest`` alone (Ingest and configuration) gives 790 ps of arrival
-without wires, which leaves +3 ps at 833 ps before any wire. On release 1.1's layout
+without wires, which left +3 ps at 833 ps with the 12 ps setup time of a plain
+register. The flow puts in SDFHx1 scan registers, which need 24 to 30 ps, and the
+mapping had no derate, so the same estimate reads -9 ps with a derated mapping and
+about -48 ps without one, before any wire. On release 1.1's layout
 the path misses by 87.8 ps, but 90 ps of that is skew between the launching register
 (clocked at 449 ps) and the capturing one (360 ps) in the ECO's layout, and it runs
 through release 1.0's subtractor, a ripple chain of six MAJx2 stages at 30 ps each, and
 cells that are all SLVT already. A new hardening maps the select and the subtractor
 together for 833 ps and places them with their registers.
 
-We decide at the grade's first placement, after its setup repair. Routing took about
-18 ps off the placement's estimate at SS in run first-pass, and the guard band asks
-10 ps more, so the class must have at least +30 ps there. If it has less, the grade
-gets an RTL patch of its own, applied after the ECO's patch to the grade's copy only.
+We decide on the grade's first clock tree database, after the repair that follows the
+tree and with the clock propagated, since the derates on the launch and capture
+clocks' own branches cost 20 to 40 ps that placement with ideal clocks does not show.
+Routing took about 18 ps off the global-route estimate at SS in run first-pass, and
+the guard band asks 10 ps more, so the class must have at least +28 ps there. If it
+has less, the grade gets an RTL patch of its own (``fast/rtl.patch``), applied after
+the ECO's patch to the grade's copy only. Since the estimate above is negative, the
+patch is written before the first run, so that taking it costs no extra hardening.
 The preferred change subtracts each of the four levels from every sample in parallel
 and lets the channel select the result, so that the select lines reach only the last
 4:1 select and the latency is unchanged. The other choice selects the levels of a
@@ -992,34 +1028,45 @@ power scales with the clock, 13% more than at 941 ps on the same workload.
 Hold at FF
 ~~~~~~~~~~
 
-An SLVT register launches about 3.4 ps sooner at FF (SDFHx1 25.4 against 28.8 ps) and
-SLVT logic on a short path is about 15% faster, so every swap can take hold slack from
-the paths that the swapped cell starts or lies on. The repairs after the tree, at
-global route and in the ECO fix hold after every swap, to the same 12 ps margin as
-release 1.0, and sign-off times hold at FF alone, so a swap that breaks hold cannot
-pass unseen. The flow keeps its registers LVT unless a repair swaps one, and the run
-records give the registers' threshold voltage mix.
+An SLVT register launches 4 to 7 ps sooner at FF than an LVT one (SDFHx1 at 20 ps of
+clock slew and 1.4 to 5.8 fF), an SLVT capture register needs up to 2.7 ps more hold,
+and an SLVT BUFx2 is about 2 ps faster. The 12 ps repair margin leaves 4 ps over the
+guard band, so a path left at 12 ps whose launch register is swapped afterwards would
+fall to about 6 ps. Hold repair is therefore the last repair of every stage that can
+swap cells: after the tree, at global route and in the ECO, whose hold swaps follow
+its setup swaps, and no swap follows the last hold repair. Sign-off times hold at FF
+alone, so a swap that breaks hold cannot pass unseen. The flow keeps its registers
+LVT unless a repair swaps one, and the run records give the registers' threshold
+voltage mix with hold at FF at each stage.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
 The SRAM clock pins hang on the register tree as in release 1.0, so the SRAMs lead the
-flops by about the same 17 to 22 ps. A lead helps the read path into the window file
-and hold at the SRAM inputs, and costs setup into the SRAM inputs.
-On release 1.1's layout at 833 ps the read path has +133.6 ps and the worst SRAM input
-(``gen_bank[3]`` ``ce_in``) +62.7 ps of setup, and the worst SRAM input hold at FF is
-+8.4 ps (``gen_bank[2]`` ``wd_in[45]``), which does not depend on the period. Any lead
-from 0 to about 50 ps thus leaves both setup sides above the guard band, so the tree
-keeps release 1.0's structure. Every figure through the SRAM rests on its typical-only
-view with a 10% derate, and is an estimate.
+flops by about the same amount (22.1 ps at SS and 17.1 ps at FF in run closure). A
+lead helps the read path into the window file and hold at the SRAM inputs, and costs
+setup into the SRAM inputs. The SRAM's view asks a flat 50 ps of setup and of hold at
+every input and gives 218 ps from clock to output. On release 1.1's layout at 833 ps
+the read path has +133.6 ps, the worst SRAM input (``gen_bank[3]`` ``ce_in``) +62.7 ps
+of setup, and the worst SRAM input hold at FF is +8.4 ps (``gen_bank[2]``
+``wd_in[45]``), which does not depend on the period and already rests on the lead.
+The lead is therefore bounded on both sides: at least its present 17 ps at FF, so that
+the SRAM inputs keep at least 12 ps of hold at FF with the 0.90 derate, and at most
+about 50 ps at SS, where the SRAM input setup keeps about +30 ps. The tree keeps
+release 1.0's structure, and the launch registers of the SRAM address and write data
+stay LVT. Every figure through the SRAM rests on its typical-only view with a 10%
+derate, and is an estimate.
 
 Power grid and shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid is release 1.0's. The static drop was 1.46% (10.2 mV) at 70.4 mW in run
-closure. At 833 ps the cells' and the SRAMs' dynamic power grow by 13% (about 50.9
-against 45.3 mW) and the 24 mW that the specification counts for the SRAMs stays, so
-we expect about 77 mW and a drop near 1.6%, against the 3% limit. Shift mode stays at
+The grid is release 1.0's. The static drop was 1.46% of 0.7 V (10.2 mV) at 70.4 mW in
+run closure. At 833 ps the cells' dynamic power grows by 13%, while the specification
+counts the SRAMs at 3 mW each whatever the clock. With the cells at about 52.4 mW, the
+SRAMs at 24 mW and SLVT leakage at the 28% limit at SS, we expect about 77.5 mW and a
+drop of about 1.6% of 0.7 V (1.8% of the 0.63 V SS supply), against the 3% limit. The
+SRAM's own view gives 3.36 mW at 1.2 GHz, which would make 80.4 mW and 1.85% of
+0.63 V. Shift mode stays at
 100 MHz with its own constraints, and its hold at FF is the function mode's, since
 hold does not depend on the period. The flow times the shift paths at the function
 period with ``scan_en`` free, as release 1.0 does.

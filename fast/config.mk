@@ -1,11 +1,8 @@
-# ORFS settings of the 1.2 GHz speed grade of psc
-#
-# The grade is a new hardening of release 1.1's RTL at 833 ps. It takes
-# release 1.0's settings and hook scripts as they stand (flow/config.mk), so
-# the outline, the SRAM placement, the pins and the supply grid come from the
-# same scripts (flow/floorplan.tcl, flow/pdn.tcl), and sets here only what the
-# grade changes. Release 1.0's settings file is not edited for the grade.
+# ORFS settings of the 1.2 GHz speed grade
 
+# Release 1.0's settings and hooks are included whole, so the outline, SRAM
+# placement, pins and grid come from the same scripts; only what the grade
+# changes is set here.
 GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 GRADE_PROJECT_DIR := $(abspath $(GRADE_DIR)/..)
 

@@ -1,12 +1,10 @@
-# Release 1.2: the 1.2 GHz speed grade, a new hardening of release 1.1's RTL
-#
-# The grade runs release 1.0's stage rules (flow/flow.mk) again in a folder of
-# its own, with its own design file, settings and constraints given as
-# variables, so that its floorplan, pins and grid come from release 1.0's
-# scripts and release 1.0's own stages and databases are left as they are.
+# Release 1.2: the 1.2 GHz speed grade, hardened anew from release 1.1's RTL
 
+# The grade runs release 1.0's stage rules again with its own design file,
+# settings and constraints, so its floorplan, pins and grid come from the same
+# scripts while release 1.0's databases are left alone.
 FAST_DIR = build/fast
-FAST_PATCHES = eco/rtl.patch $(wildcard fast/rtl.patch)
+FAST_PATCHES = eco/rtl.patch
 FAST_SOURCES = $(wildcard rtl/*.v) $(FAST_PATCHES)
 FAST_VIEW_DIR = $(FAST_DIR)/views
 FAST_MAKE = $(MAKE) --no-print-directory BLOCK_DIR=$(FAST_DIR) ORFS_HOME=$(FAST_DIR)/flow \
@@ -18,7 +16,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BLOCK_DIR=$(FAST_DIR) ORFS_HOME=$(FAST_
 	fast-abstract fast-own-checks
 
 # The grade's copy of the RTL: release 1.0's rtl/ with the ECO's patch, then
-# the grade's own patch where there is one
+# the grade's own patches
 fast-rtl: $(FAST_DIR)/source.key
 
 $(FAST_DIR)/source.key: stage_inputs
