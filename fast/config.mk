@@ -26,5 +26,8 @@ export PSC_SDC = $(GRADE_PROJECT_DIR)/constraints/fast/func.sdc
 # Clock tree
 
 # Routing
+# The ECO keeps the hold buffers and registers of port paths at their
+# threshold voltage (plan, 1.2 GHz speed grade, Path classes).
+export PSC_ECO_KEEP_PORT_PATHS = 1
 
 # Finish

@@ -48,6 +48,7 @@ fast-report:
 	. $(FAST_DIR)/flow/objects/asap7/psc/base/vars.sh; \
 	REPORT_DB=$(FAST_DIR)/$(STAGE).odb REPORT_SDC=constraints/fast/func.sdc REPORT_DETAIL=1 \
 	  $(if $(wildcard $(FAST_DIR)/$(STAGE).spef),REPORT_SPEF=$(FAST_DIR)/$(STAGE).spef) \
+	  $(if $(filter grt,$(STAGE)),REPORT_GLOBAL_ROUTE=1) \
 	  openroad -no_init -no_splash -threads 4 -exit flow/report_paths.tcl > $(FAST_DIR)/$(STAGE)_paths.txt 2>&1 \
 	  || { tail -20 $(FAST_DIR)/$(STAGE)_paths.txt; exit 1; }
 	grep -v '^\[' $(FAST_DIR)/$(STAGE)_paths.txt | sed -n '1,/^Failing/p'

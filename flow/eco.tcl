@@ -83,7 +83,13 @@ proc output_slack {inst_name kind} {
 
 # Instances that drive a data pin on the path, endpoint side first. The
 # capturing register is left out; the launching one is kept.
+# With PSC_ECO_KEEP_PORT_PATHS set (the speed grade), the hold buffers and the
+# registers of a path that starts or ends at a port keep their flavour: a
+# faster hold buffer there gives back its setup gain to the hold repair.
 proc path_drivers {path} {
+    set keep_port_path [expr {[info exists ::env(PSC_ECO_KEEP_PORT_PATHS)]
+        && ([get_property [get_property $path startpoint] is_port]
+            || [get_property [get_property $path endpoint] is_port])}]
     set names {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -92,6 +98,10 @@ proc path_drivers {path} {
         }
         if {[get_property $pin direction] eq "output"} {
             set inst [get_full_name [get_cells -of_objects $pin]]
+            if {$keep_port_path && ([string match hold* [lindex [split $inst /] end]]
+                    || [llength [get_pins -quiet -of_objects [get_cells $inst] -filter "is_register_clock"]] > 0)} {
+                continue
+            }
             if {[lsearch -exact $names $inst] < 0} {
                 lappend names $inst
             }

@@ -17,7 +17,13 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]]
 if {[info exists ::env(REPORT_SPEF)]} {
     read_spef $::env(REPORT_SPEF)
 } else {
-    estimate_parasitics -placement
+    # Clock wires as the flow estimates them, on M5
+    set_wire_rc -clock -layer M5
+    if {[info exists ::env(REPORT_GLOBAL_ROUTE)]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 unset -nocomplain ::env(PSC_SCAN_FREE)
 # REPORT_SDC names the function-mode constraints (default constraints/func.sdc).
@@ -93,6 +99,6 @@ puts "Failing endpoints are counted among the 5000 worst."
 if {[info exists ::env(REPORT_DETAIL)]} {
     dict for {class entry} $worst {
         puts "\n=== $class"
-        report_checks -path_delay max -to [get_property [lindex $entry 3] endpoint] -fields {fanout cap slew}
+        report_checks -path_delay max -to [lindex $entry 2] -fields {fanout cap slew}
     }
 }
