@@ -13,7 +13,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BLOCK_DIR=$(FAST_DIR) ORFS_HOME=$(FAST_
 
 .PHONY: fast-rtl fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-eco fast-finish \
 	fast-check-place fast-check-floorplan fast-early fast-report fast-images fast-views fast-update-views \
-	fast-abstract fast-own-checks
+	fast-abstract fast-own-checks fast-equiv
 
 # The grade's copy of the RTL: release 1.0's rtl/ with the ECO's patch, then
 # the grade's own patches
@@ -82,7 +82,22 @@ fast-abstract:
 # The own checks on the grade's final database, its views and its RTL, at 833 ps
 fast-own-checks: fast-rtl
 	OWN_VIEWS=$(FAST_VIEW_DIR) OWN_RTL=$(FAST_DIR)/rtl OWN_KEY_PREFIX=fast- \
-	  OWN_SDC=constraints/fast/func.sdc OWN_PERIOD_NS=0.833 \
+	  OWN_SDC=constraints/fast/func.sdc OWN_PERIOD_NS=0.833 OWN_PORT_LIMIT_PS=25 \
 	  OWN_RATE_RUN="+test=black_workload +figure=pixels_per_cycle +steady_input" \
 	  scripts/own_checks.sh $(FAST_DIR)/final.odb $(FAST_DIR)/final.spef $(FAST_DIR)/final.v; \
 	status=$$?; $(MAKE) --no-print-directory fast-abstract || status=1; exit $$status
+
+# Ingest of the grade's RTL proven equivalent to release 1.1's (every register
+# matched, by induction). GATE names another ingest to compare, which must fail
+# where it differs.
+FAST_EQUIV_GATE = $(or $(GATE),$(FAST_DIR)/rtl/psc_ingest.v)
+FAST_EQUIV_SCRIPT = read_verilog -sv $(BLACK_DIR)/rtl/psc_config.v $(BLACK_DIR)/rtl/psc_carry_save.v; \
+	read_verilog -sv $(BLACK_DIR)/rtl/psc_ingest.v; rename psc_ingest gold; \
+	read_verilog -sv $(FAST_EQUIV_GATE); rename psc_ingest gate; \
+	hierarchy -check; proc; flatten; opt_clean; equiv_make gold gate equiv; hierarchy -top equiv; \
+	async2sync; equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert
+
+fast-equiv: fast-rtl black-rtl
+	yosys -q -l $(FAST_DIR)/equiv.log -p '$(FAST_EQUIV_SCRIPT)' > /dev/null \
+	  && echo "EQUIV PASS $(FAST_EQUIV_GATE) equals release 1.1's ingest" \
+	  || { grep -i 'unproven\|error' $(FAST_DIR)/equiv.log | head -5; echo "EQUIV FAIL $(FAST_EQUIV_GATE)"; exit 1; }

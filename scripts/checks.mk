@@ -9,13 +9,17 @@ CHECK_QUIET = grep -v '^\[\(INFO\|WARNING\)'
 
 .PHONY: onecycle-paths slvt-share scan-shift clock-report compare-views integration-figures
 
+# Function-mode constraints and clock period of the grade under check
+SDC = constraints/func.sdc
+PERIOD_NS = 0.941
+
 # One-cycle paths, setup and hold at SS, TT and FF, one session a corner.
 # SPEF names the parasitics (one set of rules serves every corner).
 onecycle-paths:
 	@mkdir -p $(CHECK_DIR)
 	@set -o pipefail; status=0; \
 	for corner in SS TT FF; do \
-	  CHECK_DB=$(or $(DB),build/psc/place.odb) CHECK_CORNER=$$corner CHECK_SPEF=$(SPEF) \
+	  CHECK_DB=$(or $(DB),build/psc/place.odb) CHECK_CORNER=$$corner CHECK_SPEF=$(SPEF) CHECK_SDC="$(SDC)" \
 	    $(CHECK_OPENROAD) scripts/onecycle_paths.tcl 2>&1 | tee $(CHECK_DIR)/onecycle_$$corner.log | $(CHECK_QUIET) || status=1; \
 	done; \
 	exit $$status
@@ -41,9 +45,9 @@ scan-shift:
 clock-report:
 	@mkdir -p $(CHECK_DIR)
 	@set -o pipefail; status=0; \
-	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=SS CHECK_SPEF=$(SPEF) \
+	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=SS CHECK_SPEF=$(SPEF) CHECK_SDC="$(SDC)" $(if $(PORT_LIMIT_PS),CHECK_PORT_LIMIT_PS=$(PORT_LIMIT_PS)) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_ss.log | $(CHECK_QUIET) || status=1; \
-	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=FF CHECK_SPEF=$(SPEF) \
+	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=FF CHECK_SPEF=$(SPEF) CHECK_SDC="$(SDC)" $(if $(PORT_LIMIT_PS),CHECK_PORT_LIMIT_PS=$(PORT_LIMIT_PS)) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_ff.log | $(CHECK_QUIET) || status=1; \
 	exit $$status
 
@@ -60,7 +64,7 @@ compare-views:
 	for session in $(COMPARE_SESSIONS); do \
 	  IFS=: read part mode corner <<< "$$session"; \
 	  COMPARE_PART=$$part COMPARE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_LEF=$(LEF) \
-	  COMPARE_DB=$(or $(DB),build/psc/final.odb) COMPARE_VIEWS=$(VIEW_DIR) \
+	  COMPARE_DB=$(or $(DB),build/psc/final.odb) COMPARE_VIEWS=$(VIEW_DIR) COMPARE_PERIOD_NS=$(PERIOD_NS) \
 	    $(COMPARE_OPENROAD) 2>&1 | tee $(VIEW_DIR)/compare/$${session//:/_}.log | $(CHECK_QUIET) || status=1; \
 	  echo; \
 	done; exit $$status; } | tee $(VIEW_DIR)/compare.txt
@@ -73,7 +77,10 @@ integration-figures:
 	@set -o pipefail; { status=0; \
 	for corner in SS TT FF; do \
 	  FIGURES_CORNER=$$corner FIGURES_DB=$(or $(DB),build/psc/final.odb) FIGURES_SPEF=$(or $(SPEF),$(VIEW_DIR)/psc.spef) \
-	  FIGURES_VIEWS=$(VIEW_DIR) FIGURES_SIGNOFF=$(or $(SIGNOFF_DIR),build/signoff/psc) \
+	  FIGURES_VIEWS=$(VIEW_DIR) FIGURES_SDC=$(SDC) FIGURES_SIGNOFF=$(or $(SIGNOFF_DIR),build/signoff/psc) \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl 2>&1 \
 	    | tee $(FIGURES_DIR)/$$corner.log | $(CHECK_QUIET) || status=1; \
 	done; exit $$status; } | tee $(FIGURES_DIR)/figures.txt
+
+# The bench period of pixel-rate, whose rule stands in tb/bench.mk
+pixel-rate: export PIXEL_RATE_PERIOD_NS = $(PERIOD_NS)

@@ -131,3 +131,43 @@ if {abs($difference) > $limit_ps} {
     exit 1
 }
 puts [format "CLOCK PASS SRAM mean minus flop mean %.1f ps at %s, limit %.0f ps" $difference $corner $limit_ps]
+
+# Port registers against the flops' mean. CHECK_PORT_LIMIT_PS bounds the
+# registers that the input stream and m_axis_tready reach: a register late at FF
+# takes hold buffers onto its setup path (speed grade, review F1).
+if {![info exists ::env(CHECK_PORT_LIMIT_PS)]} {
+    exit 0
+}
+set port_limit $::env(CHECK_PORT_LIMIT_PS)
+set ports [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
+set port_pins {}
+foreach path [find_timing_paths -from $ports -path_delay max -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell eq ""} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+        dict set port_pins [get_full_name $pin] $pin
+    }
+}
+set worst 0.0
+set worst_pin ""
+set over 0
+foreach {name pin} $port_pins {
+    set offset [expr {[lindex [insertion [list $pin]] 2] - [lindex $flops 2]}]
+    if {abs($offset) > $port_limit} {
+        incr over
+    }
+    if {abs($offset) >= abs($worst)} {
+        set worst $offset
+        set worst_pin $name
+    }
+}
+if {[dict size $port_pins] == 0} {
+    puts "CLOCK FAIL no register found on the stream ports' paths"
+    exit 1
+}
+set verdict [expr {$over > 0 ? "FAIL" : "PASS"}]
+puts [format "CLOCK %s port registers %d, %d beyond %.0f ps of the flop mean at %s, worst %+.1f ps (%s)" \
+    $verdict [dict size $port_pins] $over $port_limit $corner $worst $worst_pin]
+exit [expr {$over > 0}]

@@ -5,14 +5,16 @@
 #   COMPARE_PART=constraints COMPARE_MODE=func openroad ... scripts/compare_views.tcl
 #   COMPARE_PART=timing COMPARE_MODE=func COMPARE_CORNER=SS openroad ... scripts/compare_views.tcl
 # COMPARE_DB names the final database (default build/psc/final.odb),
-# COMPARE_VIEWS the view folder (default build/views) and COMPARE_LEF the
-# abstract (default psc.lef there). Each session prints a table and ends with
+# COMPARE_VIEWS the view folder (default build/views), COMPARE_LEF the
+# abstract (default psc.lef there) and COMPARE_PERIOD_NS the function-mode
+# clock period (default 0.941). Each session prints a table and ends with
 # one COMPARE PASS or COMPARE FAIL line, and exits 1 on a failure.
 #
 # The abstract is held to the frozen outline, to the pin sides and layers of
 # the floorplan and to the database's own pins, and every Liberty view must
 # read and carry the abstract's signal pins. The hand-off SDC of each mode must
-# read on the database alone and leave no endpoint unconstrained. Each Liberty
+# read on the database alone and leave no endpoint unconstrained, and the
+# function mode's clock must have the grade's period. Each Liberty
 # view's setup, hold and clock-to-output arcs at the stream, reset and scan
 # ports, and its clock tree, must match the block's own nominal timing at that
 # corner within 1 ps or 0.5%, whichever is larger. The view's clock-to-output
@@ -293,6 +295,15 @@ if {$part eq "constraints"} {
         finish "constraints $mode"
     }
     verdict "reads alone" 1 "[llength [all_clocks]] clock, [regexp -all -line {^set_(input|output)_delay} $text] port delays"
+    if {$mode eq "func"} {
+        set expected_ps 941.0
+        if {[info exists ::env(COMPARE_PERIOD_NS)] && $::env(COMPARE_PERIOD_NS) ne ""} {
+            set expected_ps [expr {1000.0 * $::env(COMPARE_PERIOD_NS)}]
+        }
+        set period [get_property [get_clocks clk] period]
+        verdict "clock period" [expr {abs($period - $expected_ps) < 0.5}] \
+            [format "%.1f ps, expected %.1f ps" $period $expected_ps]
+    }
     sta::redirect_string_begin
     check_setup -unconstrained_endpoints -no_clock
     set report [string trim [sta::redirect_string_end]]

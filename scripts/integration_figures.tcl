@@ -5,7 +5,8 @@
 #   FIGURES_CORNER=SS openroad -no_init -threads 2 -exit scripts/integration_figures.tcl
 # FIGURES_DB names the final database (default build/psc/final.odb),
 # FIGURES_SPEF its parasitics (default build/views/psc.spef), FIGURES_VIEWS the
-# view folder with the Liberty views and the abstract (default build/views) and
+# view folder with the Liberty views and the abstract (default build/views),
+# FIGURES_SDC the function-mode constraints (default constraints/func.sdc) and
 # FIGURES_SIGNOFF the sign-off command's report folder (default
 # build/signoff/psc). The SS session also prints the figures that do not
 # depend on the corner. A figure whose source is missing stops the session
@@ -16,7 +17,9 @@ set database build/psc/final.odb
 set spef build/views/psc.spef
 set view_dir build/views
 set signoff_dir build/signoff/psc
-foreach {name variable} {FIGURES_DB database FIGURES_SPEF spef FIGURES_VIEWS view_dir FIGURES_SIGNOFF signoff_dir} {
+set sdc_file constraints/func.sdc
+foreach {name variable} {FIGURES_DB database FIGURES_SPEF spef FIGURES_VIEWS view_dir FIGURES_SDC sdc_file
+        FIGURES_SIGNOFF signoff_dir} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         set $variable $::env($name)
     }
@@ -49,7 +52,7 @@ set block [ord::get_db_block]
 read_spef $spef
 set ::clock_tree_built 1
 unset -nocomplain ::env(PSC_SCAN_FREE)
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 read_spef $spef
 puts "Figures of $database with $spef at $corner, function mode, sign-off reports of $signoff_dir"
 puts "sign-off verdict [dict get $report verdict] on $database (sha256 [string range $digest 0 15])"

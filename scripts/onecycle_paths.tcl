@@ -5,7 +5,8 @@
 # CHECK_CORNER is SS, TT or FF; setup and hold are both reported at each. CHECK_SPEF names the corner's
 # parasitics, else they are estimated from placement with clock wires on M5, as
 # the flow does. CHECK_SDC lists the constraints that are timed (default
-# constraints/func.sdc), and every file in constraints/ is also scanned as text.
+# constraints/func.sdc), and every file in constraints/ and its grade folders
+# (constraints/fast/) is also scanned as text.
 # The script exits 1 on a negative slack, a class endpoint without a
 # single-cycle check, or an exception that covers either class. To see it fail:
 #   CHECK_DB=build/psc/place.odb CHECK_CORNER=SS \
@@ -128,7 +129,7 @@ set object_options {-from -rise_from -fall_from -to -rise_to -fall_to -through -
 # SDC text
 # Variables set in a file are substituted into its exception lines, so that an
 # exception on a saved collection is still seen.
-set scanned [lsort -unique [concat [glob constraints/*.sdc] $sdc_files]]
+set scanned [lsort -unique [concat [glob constraints/*.sdc constraints/*/*.sdc] $sdc_files]]
 foreach file $scanned {
     set handle [open $file]
     set text [string map [list "\\\n" " "] [read $handle]]

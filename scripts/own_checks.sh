@@ -15,7 +15,9 @@ Logs go to build/checks/own/NAME.log. Exits 1 on any error. For another
 design, OWN_VIEWS names its view folder, OWN_RTL its RTL folder and
 OWN_PENDING its pending list, OWN_KEY_PREFIX the prefix of its keys there,
 OWN_RATE_RUN the bench run of pixel-rate, OWN_SDC its function-mode
-constraints and OWN_PERIOD_NS its clock period in ns.
+constraints (default constraints/func.sdc) and OWN_PERIOD_NS its clock period
+in ns (default 0.941), and OWN_PORT_LIMIT_PS bounds the stream port registers'
+clock arrival against the flop mean (clock-report, unbounded by default).
 To see it fail, name a database that does not exist:
   scripts/own_checks.sh build/psc/none.odb"
 case "${1:-}" in
@@ -31,20 +33,22 @@ pending=${OWN_PENDING:-tb/pending}
 prefix=${OWN_KEY_PREFIX:-}
 views=${OWN_VIEWS:-build/views}
 rtl=${OWN_RTL:-rtl}
+sdc=${OWN_SDC:-constraints/func.sdc}
+period=${OWN_PERIOD_NS:-0.941}
 logs=build/checks/own
 export PIXEL_RATE_RUN=${OWN_RATE_RUN:-}
 mkdir -p "$logs"
 
 # name and make command line of each check
 checks=(
-  "onecycle-paths|onecycle-paths DB=$db SPEF=$spef"
+  "onecycle-paths|onecycle-paths DB=$db SPEF=$spef SDC=$sdc"
   "slvt-share|slvt-share DB=$db"
   "scan-shift|scan-shift NETLIST=$netlist"
-  "clock-report|clock-report DB=$db SPEF=$spef"
+  "clock-report|clock-report DB=$db SPEF=$spef SDC=$sdc${OWN_PORT_LIMIT_PS:+ PORT_LIMIT_PS=$OWN_PORT_LIMIT_PS}"
   "check-floorplan|check-floorplan PLACED_ODB=$db -o $db"
-  "compare-views|compare-views DB=$db VIEW_DIR=$views"
+  "compare-views|compare-views DB=$db VIEW_DIR=$views PERIOD_NS=$period"
   "four-state|four-state FOUR_STATE_FILES=$rtl/*.v"
-  "pixel-rate|pixel-rate PIXEL_RATE_RTL=$rtl"
+  "pixel-rate|pixel-rate PIXEL_RATE_RTL=$rtl PERIOD_NS=$period"
 )
 
 pending_reason() {

@@ -4,7 +4,8 @@ set -euo pipefail
 
 usage="usage: scripts/pixel_rate.sh [DEPTH ...]   (default 6 12)
 PIXEL_RATE_RTL names another RTL folder (default rtl), PIXEL_RATE_RUN the
-bench run (default the sixteen-frame workload)."
+bench run (default the sixteen-frame workload) and PIXEL_RATE_PERIOD_NS the
+bench clock period (default 0.941)."
 case "${1:-}" in
   -h|--help) echo "$usage"; exit 0 ;;
 esac
@@ -18,6 +19,7 @@ status=0
 source_dir=${PIXEL_RATE_RTL:-rtl}
 source_dir=${source_dir:-rtl}
 run=${PIXEL_RATE_RUN:-+test=workload +figure=pixels_per_cycle +steady_input}
+period=${PIXEL_RATE_PERIOD_NS:-0.941}
 
 for depth in "${depths[@]}"; do
   work=build/rate/$(echo "$source_dir" | tr / _)/w$depth
@@ -42,15 +44,19 @@ for depth in "${depths[@]}"; do
   fi
 
   # shellcheck disable=SC2086
-  "$work/obj/Vpsc_tb" $run +period_ns=0.941 > "$work/run.log" 2>&1 || true
+  "$work/obj/Vpsc_tb" $run +period_ns="$period" > "$work/run.log" 2>&1 || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$work/run.log" | tail -n 1 || true)
   rate=$(awk '$1 == "FIGURE" && $2 == "pixels_per_cycle" {print $3}' "$work/run.log")
   echo "W=$depth pixels_per_cycle ${rate:-none} ${verdict:-no verdict}"
+
+  # The rate is judged ahead of the bench verdict, because a rate loss also
+  # fails a +steady_input run once the input has to wait.
+  if [ -z "$rate" ] || awk -v rate="$rate" -v goal="$goal" 'BEGIN {exit !(rate < goal)}'; then
+    echo "W=$depth is below $goal pixels a cycle"
+    status=1
+  fi
   if [ "$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$work/run.log"; then
     grep '^FAIL' "$work/run.log" | head -n 5 || true
-    status=1
-  elif [ -z "$rate" ] || awk -v rate="$rate" -v goal="$goal" 'BEGIN {exit !(rate < goal)}'; then
-    echo "W=$depth is below $goal pixels a cycle"
     status=1
   fi
 done

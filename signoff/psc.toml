@@ -178,3 +178,21 @@ command = "make clock-report DB=build/psc/final.odb SPEF=build/psc/final.spef"
 says = "CLOCK FAIL SRAM mean minus flop mean"
 needs = ["build/psc/final.odb", "build/psc/final.spef"]
 release = true
+
+# The pixel-rate check on RTL whose output unit idles a cycle after every beat.
+# The workload drops to 1.000 pixels a cycle at W = 6, and the check prints
+# "W=6 is below 1.9 pixels a cycle".
+[[fault]]
+patch = "tests/faults/pixel_rate_output_bubble.patch"
+command = "make pixel-rate"
+says = "W=6 is below 1.9 pixels a cycle"
+release = true
+
+# The four-state check on RTL whose output markers have no reset. m_axis_tlast
+# and m_axis_tuser stay unknown after reset, and the check prints
+# "FAIL: unknown control output".
+[[fault]]
+patch = "tests/faults/four_state_marks_no_reset.patch"
+command = "make four-state"
+says = "FAIL: unknown control output"
+release = true
