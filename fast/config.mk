@@ -24,6 +24,12 @@ export PSC_SDC = $(GRADE_PROJECT_DIR)/constraints/fast/func.sdc
 # Placement
 
 # Clock tree
+# Each SRAM's own clock buffer gets a second BUFx12 in series. With one, the
+# grade's first routed tree clocked the SRAMs 40.3 ps ahead of the flops at SS
+# and 28.3 ps at FF (run fast-1), beyond the clock report's 25 ps. Driven from
+# one level lower instead, they sat at the flops' mean, and hold repair put
+# 4,039 buffers in, against 2,682, and global route overflowed (run fast-3).
+export PSC_SRAM_CLOCK_STAGES = 2
 
 # Routing
 # The ECO keeps the hold buffers and registers of port paths at their

@@ -88,13 +88,32 @@ proc attach_sram_clocks {} {
                 set best_distance $distance
             }
         }
-        set parent [[[driver_of [[$best findITerm A] getNet]] findITerm A] getNet]
+        # PSC_SRAM_CLOCK_LEVELS (default 2) is how far above the leaf's output
+        # the SRAM's own buffer is driven.
+        set stage_buffers {}
+        set parent [[$best findITerm Y] getNet]
+        set levels [expr {[info exists ::env(PSC_SRAM_CLOCK_LEVELS)] ? $::env(PSC_SRAM_CLOCK_LEVELS) : 2}]
+        for {set level 0} {$level < $levels} {incr level} {
+            set parent [[[driver_of $parent] findITerm A] getNet]
+        }
 
         # Buffer just outside the keep-out on the pin side
         set buffer [odb::dbInst_create $block $master "clkbuf_sram_$bank"]
         set net [odb::dbNet_create $block "clknet_sram_$bank"]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
+        # PSC_SRAM_CLOCK_STAGES (default 1) buffers in series feed the SRAM.
+        set stages [expr {[info exists ::env(PSC_SRAM_CLOCK_STAGES)] ? $::env(PSC_SRAM_CLOCK_STAGES) : 1}]
+        set source $parent
+        for {set stage 1} {$stage < $stages} {incr stage} {
+            set first [odb::dbInst_create $block $master "clkbuf_sram_${bank}_stage_$stage"]
+            set first_net [odb::dbNet_create $block "clknet_sram_${bank}_stage_$stage"]
+            $first_net setSigType CLOCK
+            [$first findITerm A] connect $source
+            [$first findITerm Y] connect $first_net
+            set source $first_net
+            lappend stage_buffers $first
+        }
+        [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $net
         $pin connect $net
         set box [keepout_of $inst]
@@ -105,6 +124,10 @@ proc attach_sram_clocks {} {
         }
         $buffer setLocation $buffer_x $y
         $buffer setPlacementStatus PLACED
+        foreach first $stage_buffers {
+            $first setLocation $buffer_x $y
+            $first setPlacementStatus PLACED
+        }
         utl::info FLW 921 "SRAM bank $bank clocked from [$parent getName] by its own buffer, [format %.1f [psc_um $best_distance]] um from the nearest leaf buffer."
     }
     global_connect
