@@ -996,6 +996,14 @@ ingest and must be checked against the input FIFO's credit count. Either change 
 reviewed as release 1.1's was, and the bench, the mutants, coverage and equivalence
 run on the patched RTL.
 
+In run fast-1 the class had +20.4 ps on the tree, but so had every other class
+(+20.0 to +20.9 ps), since the tree's repair stops at its 20 ps margin, so the rule
+did not single the black level out. The patch (``fast/black_level.patch``) was
+built to global route beside fast-1's route and proven equivalent to release 1.1's
+ingest (``make fast-equiv``), and routed fast-1 without it gave the class +28.9 ps
+or more with sign-off's worst path elsewhere. The grade is therefore built without
+the patch, which stays ready (runs/fast.rst).
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 

@@ -534,6 +534,55 @@ checks used two OpenROAD threads. That run caught all fifteen faults in 29 min a
 ``-j 1``. The first-pass netlist predates the lane control change that gives each
 lane's colour its own registers, so it serves these layout faults only.
 
-The four-state and pixel-rate checks have no fault of their own. The pixel-rate
-script runs the workload with the same input check that catches the R1 fault, and
-the four-state run was seen to fail on the input named in its description above.
+The four-state and pixel-rate checks have faults of their own too, each an RTL patch
+that only that check must catch:
+
+=================================  ===========  ==========================================  =====================================
+Fault                              Check        Damage                                      Text that must be printed
+=================================  ===========  ==========================================  =====================================
+``pixel_rate_output_bubble``       pixel-rate   the output unit holds the lanes for a       ``W=6 is below 1.9 pixels a cycle``
+                                                cycle after every beat it takes (1.000
+                                                pixels a cycle at W = 6)
+``four_state_marks_no_reset``      four-state   the output markers lose their reset, so     ``FAIL: unknown control output``
+                                                ``m_axis_tlast`` and ``m_axis_tuser`` stay
+                                                unknown after reset
+=================================  ===========  ==========================================  =====================================
+
+Both failed by hand in a patched copy, and a sign-off run of the faults group with
+``release = true`` taken off these two in a working copy caught both (11 of 11).
+They carry ``release = true`` like the layout faults.
+
+1.2 GHz speed grade
+-------------------
+
+The grade's RTL is release 1.1's (``rtl/`` with the ECO's patch, copied to
+``build/fast/rtl`` by ``make fast-rtl``), so its bench is release 1.1's, run from
+the grade's design file ``fast/design.json`` at 833 ps. Sign-off of run fast-1 ran
+it on the grade's RTL and netlists: bench 15 of 15, gatesim 24 of 24, coverage,
+mutants and equivalence pass (runs/fast.rst).
+
+The own checks run on the grade's final database with the grade's constraints and
+period (``make fast-own-checks``: ``OWN_SDC``, ``OWN_PERIOD_NS`` and
+``OWN_PORT_LIMIT_PS`` of ``scripts/own_checks.sh``). The clock report then also
+bounds every register that the input stream and ``m_axis_tready`` reach to 25 ps of
+the flops' mean clock arrival at SS and FF (plan, 1.2 GHz speed grade), and
+compare-views checks the clock period of the hand-off constraints. The grade's
+abstract must equal release 1.0's below its header (``make fast-abstract``).
+
+``make fast-equiv`` proves the ingest of the grade's RTL equal to release 1.1's by
+induction over matched registers. It serves the black level patch
+(``fast/black_level.patch``), which is written but not applied: with it, 34,032
+equivalence cells were proven, and with the four levels taken in reverse order 112
+stayed unproven and the check failed.
+
+The grade's own faults in ``signoff/psc_fast.toml``:
+
+==============================  ===================================  ===============================================
+Fault                           Damage                               Caught by
+==============================  ===================================  ===============================================
+``fast_without_eco_patch``      the grade built from release 1.0's   bench run ``black_phases`` (sign-off of run
+                                RTL, without the ECO's patch         fast-1, faults 1 of 1)
+``fast_abstract_moved_pin``     a pin moved in the grade's abstract  ``make fast-abstract`` (``ABSTRACT FAIL``),
+                                                                     planted only in a release run
+==============================  ===================================  ===============================================
+

@@ -1,0 +1,153 @@
+fast: the 1.2 GHz speed grade
+==============================
+
+The grade is release 1.1's RTL hardened anew at 833 ps in release 1.0's outline,
+with release 1.0's pins, SRAM placement and grid (``make fast-finish``, stages in
+``build/fast``). The runs below are in the order they ran, each at the thread counts
+that ``flow/flow.mk`` pins. ``fast/classes.txt`` holds the class tables quoted here,
+``fast/router-check.txt`` the router's rule check, and ``fast/signoff-fast-1.txt``
+the sign-off log of run fast-1.
+
+Run fast-probe: the releases at 833 ps
+--------------------------------------
+
+Before any grade run we timed release 1.0's and release 1.1's final databases (run
+release-1.1's build) with the grade's constraints and their own extracted
+parasitics, with no repair (``flow/report_paths.tcl``, the flow's slow corner). The
+plan's path class table (1.2 GHz speed grade, Path classes) comes from it. Release
+1.1's layout misses 833 ps by 87.8 ps on the black level, 57.9 ps on the reset to
+the new level registers, 53.3 ps from ``m_axis_tready`` to the skid registers and
+44.8 ps in the agreement unit, and the input stream sits at -0.1 ps.
+
+Two findings of the probe went into the plan. The input registers at the west edge
+are clocked 40 ps after the reference register at FF, so each input path carries six
+hold buffers (171 ps at SS). And the black level path in the ECO's layout has 90 ps
+of skew between its launching and capturing registers.
+
+Run fast-1: the first hardening
+-------------------------------
+
+Release 1.0's flow as it stands, with the grade's constraints, from synthesis to GDS
+(the flow of commit 15d3338, whose ECO keeps port-path hold buffers and registers at their threshold voltage).
+Synthesis at 833 ps gave 53,214 cells and 12,726 um2 (53,088 and 12,703 um2 for
+release 1.0's RTL at 941 ps), so the mapping barely moved with the period. The
+repairs did the rest:
+
+==============================  ==========  ==========  ==========  ==========
+Worst setup by class (ps)       placement   tree        global      routed,
+                                                        route       extracted
+==============================  ==========  ==========  ==========  ==========
+black level (``gen_sample``     +1.2        +20.4       +29.8 or    +28.9 or
+``level``)                                              more        more
+agreement (``u_agree``)         +2.0        +20.0       +25.9       +31.9
+composite select                +2.0        +20.6       +30.0       +42.8
+gain product                    --          +20.1       +29.8       +28.9
+input stream                    +163.3      +19.8       +28.8       +31.1
+``m_axis_tready`` to the skid   +66.6       +29.1       +30.5       +38.4
+registers
+row store address               +67.4       +43.2       +35.7       +14.4
+SRAM to window file             +175.0      +154.4      --          --
+window read to lane             +278.4      +235.0      --          --
+==============================  ==========  ==========  ==========  ==========
+
+Placement is with ideal clocks and stops at 0, the tree's repair at its 20 ps margin
+and global route's at 30 ps, so every class sits at the margin of the stage that
+last repaired it. Global route used 18.9% of the resources with no overflow
+(``fast/congestion-fast-1.png``). The tree put 2,682 hold buffers in, global route
+103 more and 156 setup buffers, and the ECO made 191 threshold-voltage swaps, which
+took the flow's slack from +26.1 to +14.4 ps at SS and hold from +2.6 to +8.1 ps at
+FF. The final database has 56,537 cells (L 44.3%, R 54.3%, SL 1.40%) and 8,290 um2
+of cells, 48% utilisation.
+
+The first tree's class report read 158 ps of false skew (``product_sum`` clocked at
+579 ps), because ``flow/report_paths.tcl`` estimated the clock wires at the
+platform's resistance. It now estimates them on M5, as the flow does, and the table
+above is from the corrected script.
+
+Sign-off (``signoff run signoff/psc_fast.toml -j 6``, with the views of the run
+copied to ``views/fast``) passed every check but the record, which had no row for
+the grade yet::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  frozen       4 of 4 items passed
+    ERROR record       0 of 1 items passed
+    figures: ... power_mw=76.249 period_ns=0.833 setup_slack_ns=0.014403 hold_slack_ns=0.00849 ...
+    SIGNOFF FAIL psc_fast (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+Setup +14.4 ps and hold +8.5 ps meet the guard band, the hold with 0.5 ps to spare.
+The own clock report failed: the SRAMs led the flops by 40.3 ps at SS and 28.3 ps at
+FF against its 25 ps (22.1 and 17.1 ps in release 1.0). The port registers sat within
+17.2 ps of the mean at both corners on the tree, inside the plan's 25 ps bound.
+
+Black level decision
+--------------------
+
+The plan decides on the first tree, after its repair, at +28 ps. The class had +20.4
+ps there, so the rule called for the RTL patch. We built the patched RTL
+(``fast/black_level.patch``, run fast-2, below) to global route beside fast-1's
+detailed route, and routed fast-1 without it. At the tree every class sat at the
+repair's 20 ps margin (+20.0 to +20.9 ps), so the rule did not single the black
+level out. Routed and extracted it has +28.9 ps or more, and sign-off's worst path
+is elsewhere, so the grade is built without the patch. The patch stays in the
+repository, proven equivalent to release 1.1's ingest and not applied.
+
+Run fast-2: the black level patch
+---------------------------------
+
+fast-1's flow with ``fast/black_level.patch`` after the ECO's patch, in a separate
+checkout and build folder, to global route. ``make fast-equiv`` proved the patched
+ingest equal to release 1.1's (34,032 equivalence cells, all proven by induction),
+and a copy with the four levels taken in reverse order failed it (112 unproven,
+``EQUIV FAIL``). At global route every class had +16.0 ps or more (the input stream
+the worst, the black level class +29.7 ps or more), which gave no reason to take it
+over fast-1. Its bench, mutants and coverage were not run, since it was not taken.
+
+Run fast-3: SRAM clocks one level lower
+---------------------------------------
+
+The SRAMs' own clock buffers driven from the net one level above the nearest leaf
+buffer, not two. On the tree the SRAMs then sat at the flops' mean (+4.8 ps at SS,
+-1.8 ps at FF), but hold repair put 4,039 buffers in, against fast-1's 2,682, most
+of them on the SRAM inputs in the channel, and global route stopped with one
+overflow on M2 (GRT-0116). The run stopped there.
+
+Run fast-4: two buffers in series to each SRAM
+----------------------------------------------
+
+Back to two levels above the leaf, with a second BUFx12 in series ahead of each
+SRAM's own buffer (``PSC_SRAM_CLOCK_STAGES = 2``). On the tree the SRAMs lead by
+13.1 ps at SS and 12.4 ps at FF, and the port registers sit within 17.2 ps of the
+mean. The tree's hold repair put 3,468 buffers in.
+
+Router rule check
+-----------------
+
+Release 1.0's final database has 492 violations in the router's own rule check
+(``flow/router_check.tcl``, ``drt::check_drc`` on the whole database). The same
+check on the detailed route's own output (``5_2_route.odb``, before fill, the ECO
+and the final report) gives the same 492 markers, line for line, so detailed routing
+makes them and no later step adds or removes any. The router's last iteration
+reported no violation and its own report file is empty, so they arise in its post
+processing or lie outside what its iterations check. 435 of them involve one net
+only, and most of those lie within 0.1 um of one of that net's own cell pins
+(end-of-line keep-out and spacing between a pin's access via and the same net's
+wire): 228 are end-of-line keep-out on M2. The ECO's in-place route (run black-eco)
+ran the router over the whole block again and left 521, so a second router pass does
+not clear them.
+
+The grade's route (fast-1) shows the same kind: 527 after detailed routing, 499 of
+them on one net (307 of those at one of its pins), 28 between two nets, 5 on clock
+nets. We did not find a router setting that keeps them out, so the grade does not
+meet the zero of the router check. Sign-off's deck passes the same layouts on the
+windows it judges.
+
+Not done or not checked
+-----------------------
+
+* fast-2's bench, mutants and coverage, since the patch was not taken.
+* The router check's violations in the grade are counted, not removed.
+* TT is not timed by the flow. Every figure through the SRAM rests on its typical-only
+  view with a 10% derate.

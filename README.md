@@ -7,7 +7,8 @@ offset by half a site, from a 128-bit AXI4-Stream, and returns linear RGB at nat
 resolution (four frames) or at twice the linear resolution (sixteen frames) on a second
 128-bit AXI4-Stream. Where a frame disagrees with the reference frame, the output falls
 back to an interpolation of the reference frame alone. The block is one flat ASAP7 hard
-macro with eight fakeram_256x64 SRAMs, clocked at 941 ps at the slow corner.
+macro with eight fakeram_256x64 SRAMs, clocked at 941 ps at the slow corner, with a
+faster speed grade at 833 ps (release 1.2) in the same outline and pins.
 
 ![final layout](runs/layout.png)
 
@@ -148,6 +149,50 @@ Weaknesses, each listed and none hidden:
 - The locked limit `cells = 100000` stands against the 50,000 placed cells that the
   requirements plan; no check fails (48,808 logic cells).
 
+Release 1.2, the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.2 is release 1.1's function hardened anew at 833 ps (1.2 GHz) at SS, in
+release 1.0's outline with release 1.0's pins, so that it drops into the same place
+on the chip. It is built by `make fast-finish` under build/fast from release 1.0's
+rtl/ with the ECO's patch, with release 1.0's floorplan, pin, grid and clock scripts
+(fast/config.mk sets only what the grade changes), and signed off by
+signoff/psc_fast.toml with the grade's locked limits. doc/plan.rst (1.2 GHz speed
+grade) derives its budgets and path classes, doc/design_review.rst gives its review
+(F1 to F7), and runs/fast.rst records its runs.
+
+**Release 1.2 is not released yet.** No `make signoff RELEASE=1` has run with the
+grade, and runs/signoff.csv has no row for it. The best routed database so far is run fast-1's (commit 15d3338's flow): its
+sign-off passed every check but the record (31 passed), and its own clock report
+failed, since its SRAMs lead the flops by 40.3 ps at SS against 25 ps. Run fast-4
+feeds each SRAM through two buffers in series for that. The table gives run
+fast-1's figures.
+
+| Release 1.2 target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS psc_fast | 31 passed; record not yet written | fast-1 | open |
+| Setup, both modes, SS/TT/FF | at least 0 at 833 ps; guard band 10 ps | +14.4 ps (function mode, SS) | fast-1 | met with the guard band |
+| Hold, both modes, SS/TT/FF | at least 0; guard band 8 ps | +8.5 ps (FF) | fast-1 | met with the guard band |
+| Port budgets | 542 ps in, 400 ps out, from the mean clock arrival | timed in both modes; port registers within 17.2 ps of the mean on the tree | fast-1 | met |
+| Outline, pins, abstract | release 1.0's | frozen check pass; abstract equal to views/psc.lef below its header | fast-1 | met |
+| SLVT share | at most 28% | 1.40% | fast-1 | met |
+| Power | reported | 76.2 mW at TT on the sustained sixteen-frame run | fast-1 | reported |
+| Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | fast-1 | met |
+| Clock report (own) | SRAMs within 25 ps of the flops' mean | 40.3 ps ahead at SS | fast-1 | missed, run fast-4 |
+| Router rule check | zero, or every class counted and its cause found | 527, counted by class, cause in runs/fast.rst | fast-1 | open |
+| `make signoff RELEASE=1` | from a clean checkout | not run | none | open |
+
+Still open for release 1.2:
+
+- The release run itself, and the record run before it.
+- The router's own rule check is not zero: 527 violations after the grade's detailed
+  route in run fast-1 (499 of them between shapes of one net, most at one of its own
+  pins). Release 1.0's 492 come from its detailed route too, not from a later step
+  (runs/fast.rst). Sign-off's deck passes the windows it judges.
+- The black level patch (fast/black_level.patch) is written and proven equivalent,
+  but not applied, since the routed grade meets its timing without it.
+- Hold at FF is within a few ps of the 8 ps guard band.
+
 RTL freeze
 ----------
 
@@ -193,7 +238,7 @@ placement of the release run. Other targets:
 | make four-state | a four-state Icarus run from an all-X start |
 | make cases | regenerates tests/cases from the reference model |
 | make synth, floorplan, place, cts, grt, route, eco, finish | the flow stages, each saved under build/psc and run again only when the content of its inputs changes |
-| make signoff | the flow to GDS and the hand-off views, then `signoff run signoff/psc.toml` on the whole design beside the own checks (`scripts/own_checks.sh`), then the ECO and `signoff run signoff/psc_black.toml` beside its own checks; `RECORD=1` also writes runs/signoff.csv, and `RELEASE=1` applies the release bars (`--release`); the sign-off command refuses the two together, and make stops at once if both are given |
+| make signoff | releases 1.0, 1.1 and 1.2 to GDS and their hand-off views, `signoff run` on signoff/psc.toml, psc_black.toml and psc_fast.toml, and the own checks on each final database (`scripts/own_checks.sh`), with one detailed route at a time; `RECORD=1` also writes runs/signoff.csv, and `RELEASE=1` applies the release bars (`--release`); the sign-off command refuses the two together, and make stops at once if both are given |
 | make own-checks | the own checks alone, on build/psc/final.odb |
 | make views | the hand-off views under build/views: GDS, LEF abstract, Liberty of both modes at SS, TT and FF (one mode and corner a session), netlist, SPEF and the SDC of both modes |
 | make compare-views | the hand-off views read back against the final database: the abstract against the outline and pins, both SDCs alone, each Liberty view against the block's own timing at its corner (about 10 min) |
@@ -203,6 +248,9 @@ placement of the release run. Other targets:
 | make black-rtl, black-bench | the patched copies of the RTL and bench under build/black, and the ECO's twelve bench runs |
 | make black-synth, black-patch, black-route, black-finish | the ECO's stages on release 1.0's final database, saved under build/black |
 | make black-views, black-own-checks, black-abstract | the ECO's views, its own checks, and its abstract against release 1.0's |
+| make fast-synth, fast-floorplan, fast-place, fast-cts, fast-grt, fast-route, fast-eco, fast-finish | the speed grade's stages, release 1.0's rules run with the grade's design file, settings and constraints, saved under build/fast |
+| make fast-views, fast-update-views, fast-own-checks, fast-abstract | the grade's views, their copy into views/fast, its own checks at 833 ps, and its abstract against release 1.0's |
+| make fast-report STAGE=place, fast-early, fast-check-floorplan, fast-equiv | the grade's worst path by class at a stage, `signoff run --early` and the floorplan check on its placed database, and its ingest proven equal to release 1.1's |
 
 Tools
 -----

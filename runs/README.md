@@ -27,6 +27,10 @@ the kit's typical-only view with a 10% derate.
 | release-1.0 | release 1.0, commit b1f85e8, one `make signoff RELEASE=1` | GDS, views and whole sign-off with --release: SIGNOFF PASS, 31 passed, lock, rebuilt, faults and record judged; own checks pass | +40.2 sign-off | 0 | +12.0 sign-off | 0 (18.9%) | 0 router violations; sign-off drc pass | 8,164 cells (sign-off) | 47.4% | release-1.0.rst |
 | black-eco | release 1.1 ECO on release 1.0's final database rebuilt from an empty build folder: first routed ECO (e1541de), in-place routes, then runs black-eco-2 to black-eco-5; black-eco-5 with the scripts of 3bac983 | ECO to GDS in 24 min, views, whole sign-off of psc_black with --record: SIGNOFF PASS, 31 passed; own checks and abstract comparison; no release run | +20.2 sign-off (black-eco-5) | 0 | +12.0 sign-off (black-eco-5) | n/a | 0 router violations; sign-off drc and routing pass (black-eco-5) | 751 added, 66 removed, 209 resized; nets_rerouted 1,037 (black-eco-5) | n/a | black-eco.rst |
 | release-1.1 | release 1.1, commit 87cfe2c, one `make signoff RELEASE=1` rebuilding release 1.0 and its ECO | GDS of both, views and whole sign-off of both with --release: SIGNOFF PASS psc (31 passed) and psc_black (32 passed), lock, rebuilt, faults, record and frozen judged; own checks pass; databases equal to runs closure and black-eco-5 | +40.2 psc, +20.2 psc_black | 0 | +12.0 both | 0 (18.9%) psc | 0 router violations; sign-off drc and routing pass on both | 751 added, 66 removed, 209 resized; nets_rerouted 1,037 | 47.4% psc | release-1.1.rst |
+| fast-probe | release 1.0 and 1.1 final databases timed at 833 ps, no repair | timing sessions only | -87.8 (black level, release 1.1) | n/a | n/a | n/a | n/a | n/a | n/a | fast.rst |
+| fast-1 | speed grade, release 1.1's RTL at 833 ps, the flow of commit 15d3338 | GDS, views, whole sign-off: 31 passed, record not yet written; own clock report fails (SRAMs 40.3 ps ahead at SS) | +14.4 sign-off | 0 | +8.5 sign-off | 0 (18.9%) | 527 router check violations, sign-off drc pass | 8,290 cells (sign-off) | 48% | fast.rst |
+| fast-2 | fast-1 with fast/black_level.patch | global route | +16.0 at global route (flow) | 0 | n/a | 0 (19.0%) | n/a | n/a | n/a | fast.rst |
+| fast-3 | fast-1 with SRAM clock buffers one level lower | global route (stopped, GRT-0116) | n/a | n/a | 4,039 hold buffers at the tree | 1 on M2 | n/a | n/a | n/a | fast.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
