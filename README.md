@@ -224,12 +224,14 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's self-checks, then `signoff run signoff/psc.toml --only
-lock,design,bench,coverage,mutants` and `signoff run signoff/psc_black.toml --only
-lock,design,bench` (the ECO's patched RTL, made by `make black-rtl`) beside the
-flow through placement, `signoff run
---early` on the placed database and the floorplan check. A fresh clone of b1f85e8
-ran `.ci/run` with an empty HOME to rc 0 in 1,173 s (19.6 min), beside the
-placement of the release run. Other targets:
+lock,design,bench,coverage,mutants`, `signoff run signoff/psc_black.toml --only
+lock,design,bench` (the ECO's patched RTL, made by `make black-rtl`) and `signoff run
+signoff/psc_fast.toml --only lock,design`, beside release 1.0's flow through
+placement with `signoff run --early` on its placed database and the floorplan
+check, and beside the speed grade's flow through placement with the same two on
+its placed database. A fresh clone of b867d9b ran `.ci/run` with an empty HOME to
+rc 0 in 653 s (10.9 min), beside the grade's clock tree and global route of run
+fast-4. Other targets:
 
 | Target | What it does |
 |---|---|
