@@ -126,15 +126,21 @@ black-update-views: black-views
 # The ECO's abstract must equal release 1.0's but for the two header lines
 # that name the database it was written from. LEF names another abstract to
 # compare (tests/cases/psc_pin_moved.lef must fail).
-black-abstract:
-	@tail -n +3 views/psc.lef > $(BLACK_DIR)/abstract_committed.body
-	@tail -n +3 $(or $(LEF),$(BLACK_DIR)/views/psc.lef) > $(BLACK_DIR)/abstract_built.body
-	@if cmp -s $(BLACK_DIR)/abstract_committed.body $(BLACK_DIR)/abstract_built.body; then \
-	  echo "ABSTRACT PASS $(or $(LEF),$(BLACK_DIR)/views/psc.lef) equals views/psc.lef below its header"; \
+ABSTRACT_LEF = $(or $(LEF),$(1)/views/psc.lef)
+define compare_abstract
+	@mkdir -p $(1)
+	@tail -n +3 views/psc.lef > $(1)/abstract_committed.body
+	@tail -n +3 $(ABSTRACT_LEF) > $(1)/abstract_built.body
+	@if cmp -s $(1)/abstract_committed.body $(1)/abstract_built.body; then \
+	  echo "ABSTRACT PASS $(ABSTRACT_LEF) equals views/psc.lef below its header"; \
 	else \
-	  diff $(BLACK_DIR)/abstract_committed.body $(BLACK_DIR)/abstract_built.body | head -n 10; \
-	  echo "ABSTRACT FAIL $(or $(LEF),$(BLACK_DIR)/views/psc.lef) differs from views/psc.lef"; exit 1; \
+	  diff $(1)/abstract_committed.body $(1)/abstract_built.body | head -n 10; \
+	  echo "ABSTRACT FAIL $(ABSTRACT_LEF) differs from views/psc.lef"; exit 1; \
 	fi
+endef
+
+black-abstract:
+	$(call compare_abstract,$(BLACK_DIR))
 
 # The own checks on the ECO's final database, its views and its patched RTL
 black-own-checks: black-rtl

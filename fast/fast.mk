@@ -65,19 +65,10 @@ fast-update-views: fast-views
 	@mkdir -p views/fast
 	cp $(FAST_VIEW_DIR)/psc.lef $(FAST_VIEW_DIR)/psc_*.lib views/fast/
 
-# The grade's abstract must equal release 1.0's but for the two header lines
-# that name the database it was written from. LEF names another abstract to
-# compare (tests/cases/psc_pin_moved.lef must fail).
+# The grade's abstract must equal release 1.0's but for its two header lines,
+# compared as the ECO's is. LEF names another abstract to compare.
 fast-abstract:
-	@mkdir -p $(FAST_DIR)
-	@tail -n +3 views/psc.lef > $(FAST_DIR)/abstract_committed.body
-	@tail -n +3 $(or $(LEF),$(FAST_VIEW_DIR)/psc.lef) > $(FAST_DIR)/abstract_built.body
-	@if cmp -s $(FAST_DIR)/abstract_committed.body $(FAST_DIR)/abstract_built.body; then \
-	  echo "ABSTRACT PASS $(or $(LEF),$(FAST_VIEW_DIR)/psc.lef) equals views/psc.lef below its header"; \
-	else \
-	  diff $(FAST_DIR)/abstract_committed.body $(FAST_DIR)/abstract_built.body | head -n 10; \
-	  echo "ABSTRACT FAIL $(or $(LEF),$(FAST_VIEW_DIR)/psc.lef) differs from views/psc.lef"; exit 1; \
-	fi
+	$(call compare_abstract,$(FAST_DIR))
 
 # The own checks on the grade's final database, its views and its RTL, at 833 ps
 fast-own-checks: fast-rtl
