@@ -118,9 +118,44 @@ Run fast-4: two buffers in series to each SRAM
 ----------------------------------------------
 
 Back to two levels above the leaf, with a second BUFx12 in series ahead of each
-SRAM's own buffer (``PSC_SRAM_CLOCK_STAGES = 2``). On the tree the SRAMs lead by
-13.1 ps at SS and 12.4 ps at FF, and the port registers sit within 17.2 ps of the
-mean. The tree's hold repair put 3,468 buffers in.
+SRAM's own buffer (``PSC_SRAM_CLOCK_STAGES = 2``). On the tree the SRAMs led by
+13.1 ps at SS and 12.4 ps at FF, and hold repair put 3,468 buffers in. Global route
+used 18.98% with no overflow, at +28.2 ps (flow). Detailed routing took 6 passes to
+no violation, and the ECO made 206 swaps, from +16.5 to +13.8 ps at SS and from
++0.8 to +7.7 ps of hold at FF (flow).
+
+Sign-off (``signoff run signoff/psc_fast.toml -j 8 --record``,
+``fast/signoff-fast-4.txt``)::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail hold_slack_ns: 0.007667 (at least 0.008)
+    figures: ... power_mw=76.415 period_ns=0.833 setup_slack_ns=0.013829 hold_slack_ns=0.007667 ...
+    SIGNOFF FAIL psc_fast (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, record
+
+Every other check passed, slack, clocks, drc, lvs, bench, gatesim, mutants and
+frozen among them. The recorded figures were not kept, since the database is not
+signed off. ``make fast-own-checks`` gave OWN CHECKS PASS and ABSTRACT PASS: the
+SRAMs lead by 17.3 ps at SS and 14.7 ps at FF, and the 299 port registers lie within
+22.1 ps of the flops' mean at both corners. The final database has 57,379 cells (L
+43.6%, R 54.8%, SL 1.59%) and 8,352 um2 of cells (``fast/layout-fast-4.png``).
+
+==========================  ==========  ==========
+Figure                      fast-1      fast-4
+==========================  ==========  ==========
+setup (sign-off, SS)        +14.4 ps    +13.8 ps
+hold (sign-off, FF)         +8.5 ps     +7.667 ps
+SRAM lead at SS / FF        40.3 /      17.3 /
+                            28.3 ps     14.7 ps
+hold buffers at the tree    2,682       3,468
+ECO swaps                   191         206
+cells                       56,537      57,379
+power at TT                 76.2 mW     76.4 mW
+==========================  ==========  ==========
+
+The later SRAM clock cost 786 hold buffers at the tree, and the ECO's hold swaps
+stopped 0.3 ps short of the guard band: its last hold repair left +7.7 ps at FF in
+the flow, which sign-off read as +7.667 ps. The miss stands in ``tb/pending``. The
+next step is a hold ECO on the routed database, which was not run in this session.
 
 Router rule check
 -----------------
@@ -147,6 +182,9 @@ windows it judges.
 Not done or not checked
 -----------------------
 
+* The hold guard band of fast-4 (+7.667 ps against 8 ps).
+* The router check on fast-4's database, and the leakage at each corner and the
+  integration figures of the grade.
 * fast-2's bench, mutants and coverage, since the patch was not taken.
 * The router check's violations in the grade are counted, not removed.
 * TT is not timed by the flow. Every figure through the SRAM rests on its typical-only

@@ -82,7 +82,7 @@ modes and all corners meet the guard band goals of 10 and 8 ps; nets_rerouted is
 | ECO faults | frame 0's offset for every frame, Gr and Gb swapped, each caught by a named bench run | both caught by bench run black_phases; moved abstract pin caught by make black-abstract | release-1.1 | met |
 | `make signoff RELEASE=1` | from a clean checkout | SIGNOFF PASS on both releases, own checks pass, 2 h 1 min | release-1.1 | met |
 
-tb/pending, the project's one list of open items (the sign-off command takes one list, and the bench's folder holds it), is empty: no item of any configuration stands open there.
+tb/pending, the project's one list of open items (the sign-off command takes one list, and the bench's folder holds it), holds two rows of the speed grade (its hold goal and its record) and none of releases 1.0 and 1.1.
 
 What is handed over for release 1.0, all built by `make views` under build/views from the final
 database:
@@ -161,37 +161,43 @@ signoff/psc_fast.toml with the grade's locked limits. doc/plan.rst (1.2 GHz spee
 grade) derives its budgets and path classes, doc/design_review.rst gives its review
 (F1 to F7), and runs/fast.rst records its runs.
 
-**Release 1.2 is not released yet.** No `make signoff RELEASE=1` has run with the
-grade, and runs/signoff.csv has no row for it. The best routed database so far is run fast-1's (commit 15d3338's flow): its
-sign-off passed every check but the record (31 passed), and its own clock report
-failed, since its SRAMs lead the flops by 40.3 ps at SS against 25 ps. Run fast-4
-feeds each SRAM through two buffers in series for that. The table gives run
-fast-1's figures.
+**Release 1.2 is not signed off.** The best routed database is run fast-4's
+(the flow and settings of commit b867d9b, runs/fast.rst). Its sign-off passed 30 checks
+and failed one goal: hold is +7.667 ps at FF against the guard band of 8 ps (the
+slack itself is positive). Every own check and the abstract comparison pass on it.
+The miss stands in tb/pending with the record, which is written from the first
+grade database that signs off. No `make signoff RELEASE=1` has run with the grade.
+The table gives run fast-4's figures.
 
 | Release 1.2 target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS psc_fast | 31 passed; record not yet written | fast-1 | open |
-| Setup, both modes, SS/TT/FF | at least 0 at 833 ps; guard band 10 ps | +14.4 ps (function mode, SS) | fast-1 | met with the guard band |
-| Hold, both modes, SS/TT/FF | at least 0; guard band 8 ps | +8.5 ps (FF) | fast-1 | met with the guard band |
-| Port budgets | 542 ps in, 400 ps out, from the mean clock arrival | timed in both modes; port registers within 17.2 ps of the mean on the tree | fast-1 | met |
-| Outline, pins, abstract | release 1.0's | frozen check pass; abstract equal to views/psc.lef below its header | fast-1 | met |
-| SLVT share | at most 28% | 1.40% | fast-1 | met |
-| Power | reported | 76.2 mW at TT on the sustained sixteen-frame run | fast-1 | reported |
-| Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | fast-1 | met |
-| Clock report (own) | SRAMs within 25 ps of the flops' mean | 40.3 ps ahead at SS | fast-1 | missed, run fast-4 |
-| Router rule check | zero, or every class counted and its cause found | 527, counted by class, cause in runs/fast.rst | fast-1 | open |
+| Sign-off | SIGNOFF PASS psc_fast | 30 passed; failed: goals (hold_slack_ns) | fast-4 | open, in tb/pending |
+| Setup, both modes, SS/TT/FF | at least 0 at 833 ps; guard band 10 ps | +13.8 ps (function mode, SS) | fast-4 | met with the guard band |
+| Hold, both modes, SS/TT/FF | at least 0; guard band 8 ps | +7.667 ps (FF) | fast-4 | met, guard band missed by 0.33 ps |
+| Port budgets | 542 ps in, 400 ps out, from the mean clock arrival | timed in both modes; port registers within 22.1 ps of the flops' mean at SS and FF (own bound 25 ps) | fast-4 | met |
+| Outline, pins, abstract | release 1.0's | frozen check pass; abstract equal to views/psc.lef below its header | fast-4 | met |
+| SLVT share | at most 28% | 1.59% of 57,379 cells | fast-4 | met |
+| Cells, area | against release 1.1 | 57,379 placed cells, 8,352 um2 of cells (release 1.0: 55,451, 8,164 um2) | fast-4, closure | reported |
+| Power | reported | 76.4 mW at TT on the sustained sixteen-frame run (70.4 mW for release 1.0) | fast-4 | reported |
+| Static IR drop | at most 3% a rail | ir check pass | fast-4 | met |
+| Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | fast-4 | met |
+| Clock report (own) | SRAMs within 25 ps of the flops' mean | 17.3 ps ahead at SS, 14.7 ps at FF | fast-4 | met |
+| Own checks | all pass at 833 ps | OWN CHECKS PASS, ABSTRACT PASS | fast-4 | met |
+| Router rule check | zero, or every class counted and its cause found | 527 in run fast-1, counted by class, cause in runs/fast.rst; not run on fast-4 | fast-1 | open |
 | `make signoff RELEASE=1` | from a clean checkout | not run | none | open |
 
 Still open for release 1.2:
 
-- The release run itself, and the record run before it.
+- Hold at FF: 0.33 ps under the guard band (tb/pending), then the record run and
+  the release run.
 - The router's own rule check is not zero: 527 violations after the grade's detailed
   route in run fast-1 (499 of them between shapes of one net, most at one of its own
   pins). Release 1.0's 492 come from its detailed route too, not from a later step
   (runs/fast.rst). Sign-off's deck passes the windows it judges.
 - The black level patch (fast/black_level.patch) is written and proven equivalent,
   but not applied, since the routed grade meets its timing without it.
-- Hold at FF is within a few ps of the 8 ps guard band.
+- Leakage at each corner, the IR figure and the integration notes of the grade are
+  not written yet; doc/integration.rst covers releases 1.0 and 1.1 only.
 
 RTL freeze
 ----------

@@ -31,6 +31,7 @@ the kit's typical-only view with a 10% derate.
 | fast-1 | speed grade, release 1.1's RTL at 833 ps, the flow of commit 15d3338 | GDS, views, whole sign-off: 31 passed, record not yet written; own clock report fails (SRAMs 40.3 ps ahead at SS) | +14.4 sign-off | 0 | +8.5 sign-off | 0 (18.9%) | 527 router check violations, sign-off drc pass | 8,290 cells (sign-off) | 48% | fast.rst |
 | fast-2 | fast-1 with fast/black_level.patch | global route | +16.0 at global route (flow) | 0 | n/a | 0 (19.0%) | n/a | n/a | n/a | fast.rst |
 | fast-3 | fast-1 with SRAM clock buffers one level lower | global route (stopped, GRT-0116) | n/a | n/a | 4,039 hold buffers at the tree | 1 on M2 | n/a | n/a | n/a | fast.rst |
+| fast-4 | speed grade, two buffers in series to each SRAM | GDS, views, whole sign-off: 30 passed, failed goals (hold 7.667 ps against 8); own checks pass | +13.8 sign-off | 0 | +7.667 sign-off | 0 (19.0%) | sign-off drc pass; router check not run | 8,352 cells (sign-off) | 48% | fast.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
