@@ -196,8 +196,8 @@ Still open for release 1.2:
   (runs/fast.rst). Sign-off's deck passes the windows it judges.
 - The black level patch (fast/black_level.patch) is written and proven equivalent,
   but not applied, since the routed grade meets its timing without it.
-- Leakage at each corner, the IR figure and the integration notes of the grade are
-  not written yet; doc/integration.rst covers releases 1.0 and 1.1 only.
+- Leakage at each corner and the IR figure of the grade are
+  not extracted yet; doc/integration.rst has a short release 1.2 section.
 
 RTL freeze
 ----------
