@@ -12,7 +12,9 @@ set_case_analysis 1 [get_ports scan_en]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its delays get 10% either way.
+# The SRAM has a typical view only, so its clock-to-output delay gets 10%
+# either way. Its setup and hold checks are not derated and stay at the
+# view's 50 ps at every corner.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 

@@ -9,7 +9,8 @@ FAST_SOURCES = $(wildcard rtl/*.v) $(FAST_PATCHES)
 FAST_VIEW_DIR = $(FAST_DIR)/views
 FAST_MAKE = $(MAKE) --no-print-directory BLOCK_DIR=$(FAST_DIR) ORFS_HOME=$(FAST_DIR)/flow \
 	VIEW_DIR=$(FAST_VIEW_DIR) DESIGN_FILE=fast/design.json FLOW_CONFIG=fast/config.mk \
-	FLOW_CONFIG_FILES="flow/config.mk fast/config.mk" FLOW_SDC=constraints/fast/func.sdc
+	FLOW_CONFIG_FILES="flow/config.mk fast/config.mk" FLOW_SDC=constraints/fast/func.sdc \
+	MODE_SDC_shift=constraints/fast/shift.sdc
 
 .PHONY: fast-rtl fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-eco fast-finish \
 	fast-check-place fast-check-floorplan fast-early fast-report fast-images fast-views fast-update-views \

@@ -15,7 +15,7 @@ sdc = ["constraints/fast/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/fast/shift.sdc"]
 
 # Ports that the specification gives no budget
 [[timing.port]]

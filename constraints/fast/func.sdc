@@ -3,8 +3,9 @@
 # The same constraints as constraints/func.sdc of the 1.0625 GHz part, with the
 # grade's clock of 833 ps, its input stream budget of 542 ps (65% of the
 # period) and the budgets that the project gives rst_n and the scan ports scaled
-# to the period. constraints/func.sdc stays as it is, since releases 1.0 and 1.1
-# are built from it byte for byte.
+# to the period, and with the SRAM's setup and hold checks derated. Releases 1.0
+# and 1.1 keep the commands of constraints/func.sdc, since their layouts stay as
+# they were signed off.
 
 # Clock
 create_clock -name clk -period 833 [get_ports clk]
@@ -23,9 +24,13 @@ if {![info exists ::env(PSC_SCAN_FREE)]} {
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its delays get 10% either way.
+# The SRAM has a typical view only, so its clock-to-output delay gets 10%
+# either way, and its setup and hold checks 10% more. OpenSTA applies the
+# early check factor to hold checks, so both factors are 1.10.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
