@@ -235,7 +235,8 @@ With TVALID and ``m_axis_tready`` held high, sixteen-frame mode sustains at leas
 1.9 output pixels a cycle over a run of several strip rows, measured from the first
 to the last output beat. Input and output are balanced at one beat a cycle each in
 this mode, so a cycle that the input loses is lost at the output. Four-frame mode
-sustains a lower rate, which the plan states.
+sustains a lower rate, which the plan states. With ``m_axis_tready`` held high,
+``s_axis_tready`` is never low for more than 300 cycles at a time.
 
 Reset
 -----

@@ -637,6 +637,10 @@ W        Steps a cycle                 Pixels a cycle
 12       refill bound, about 0.82      about 1.63
 =======  ============================  =================
 
+Each figure is the least rate over a run of several strip rows with TVALID and
+``m_axis_tready`` held high, measured from the first to the last output beat. At
+W = 12 it is at least 1.6.
+
 The input is faster than the lanes in this mode and waits at the overwrite rule, so
 these rates hold with the input always valid. At the planned W = 8 the bench's
 four-frame run measures 1.016 pixels a cycle.

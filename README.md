@@ -122,7 +122,7 @@ the macro, with the figures of run closure.
 | Clock tree | SRAMs and flops at one insertion delay | SRAMs 22.1 ps ahead of the flops at SS, 17.1 ps at FF; 84 ps of skew | clock-report and signoff clocks, closure | met |
 | Static IR drop | at most 3% a rail | 1.46% (10.2 mV) | signoff ir, closure | met |
 | Power | reported | 70.4 mW at TT on the sixteen-frame run | signoff power, closure | reported |
-| Routing, DRC, LVS | clean | 0 router violations; DRC clean on the windows of three draws; LVS pass | signoff routing, drc, lvs, closure | met on the windows drawn |
+| Routing, DRC, LVS | clean | router: 0 in its last iteration, 492 in its rule check of the final database (runs/fast.rst, Router rule check); DRC clean on the windows of three draws; LVS pass | signoff routing, drc, lvs, closure; flow/router_check.tcl on the closure database | met on the windows drawn; router check not zero |
 
 Thread counts are pinned in flow/flow.mk: 8 for every stage but detailed routing,
 which takes 12, and 2 for each view session; the sign-off command runs at `-j 10`.
