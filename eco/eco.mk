@@ -48,7 +48,7 @@ $(BLACK_DIR)/route.key: $(BLACK_DIR)/patch.key stage_inputs
 	$(call stage_key,$< eco/detail_route.tcl eco/route_pins.txt eco/route.tcl,Routing)
 
 $(BLACK_DIR)/eco.key: $(BLACK_DIR)/route.key stage_inputs
-	$(call stage_key,$< flow/extract.tcl flow/eco.tcl,Routing)
+	$(call stage_key,$< flow/extract.tcl flow/eco.tcl flow/cells.tcl,Routing)
 
 $(BLACK_DIR)/final.key: $(BLACK_DIR)/eco.key stage_inputs
 	$(call stage_key,$< flow/finish.tcl,Finish)

@@ -36,4 +36,10 @@ export PSC_SRAM_CLOCK_STAGES = 2
 # threshold voltage (plan, 1.2 GHz speed grade, Path classes).
 export PSC_ECO_KEEP_PORT_PATHS = 1
 
+# ECO
+# Hold is mended by flow/hold.tcl after the threshold-voltage ECO, which then
+# makes setup swaps only. Its own hold swaps of 135 launching registers took
+# setup at SS from +20.5 to +3.6 ps on the grade's routed database (run fast-5).
+export PSC_ECO_HOLD_SWAPS = 0
+
 # Finish

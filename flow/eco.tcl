@@ -52,34 +52,7 @@ proc report_slack {label} {
     }
 }
 
-# The flavour of a master, and the master one step faster or slower, or "".
-proc flavour_step {master_name step} {
-    set order {R L SL}
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour]} {
-        return ""
-    }
-    set index [expr {[lsearch $order $flavour] + $step}]
-    if {$index < 0 || $index >= [llength $order]} {
-        return ""
-    }
-    set name "$stem[lindex $order $index]"
-    if {[[ord::get_db] findMaster $name] eq "NULL" || [get_lib_cells -quiet */$name] eq ""} {
-        return ""
-    }
-    return $name
-}
-
-# Worst slack over the output pins of an instance, setup (max) or hold (min).
-proc output_slack {inst_name kind} {
-    set worst 1e9
-    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
-        set slack [get_property $pin slack_$kind]
-        if {$slack ne "" && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
+source $::env(FLOW_DIR)/cells.tcl
 
 # Instances that drive a data pin on the path, endpoint side first. The
 # capturing register is left out; the launching one is kept.
@@ -122,18 +95,6 @@ proc slew_violators {} {
         }
     }
     return $pins
-}
-
-# Worst slew over the output pins of an instance, against the slew limit.
-proc output_slew {inst_name} {
-    set worst 0
-    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $worst} {
-            set worst $slew
-        }
-    }
-    return $worst
 }
 
 proc endpoint_name {path} {
@@ -230,7 +191,12 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
 }
 
 # Hold
-swap_along_paths min $hold_margin -1 hold
+# With PSC_ECO_HOLD_SWAPS at 0 (the speed grade) hold is left to flow/hold.tcl,
+# which times each swap: a register swapped here for its outputs also moves its
+# own setup time at D, which the guard does not see.
+if {![info exists ::env(PSC_ECO_HOLD_SWAPS)] || $::env(PSC_ECO_HOLD_SWAPS)} {
+    swap_along_paths min $hold_margin -1 hold
+}
 
 foreach line $swap_log {
     puts "swap: $line"

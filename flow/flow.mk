@@ -26,6 +26,9 @@ FLOW_CONFIG_FILES = flow/config.mk
 FLOW_SDC = constraints/func.sdc
 MODE_SDC_func = $(FLOW_SDC)
 MODE_SDC_shift = constraints/shift.sdc
+# The stage that the final report starts from: eco, or hold for a design that
+# takes hold buffers after the threshold-voltage ECO
+FINISH_FROM = eco
 ORFS_RESULTS = $(ORFS_HOME)/results/asap7/psc/base
 ORFS_LOGS = $(ORFS_HOME)/logs/asap7/psc/base
 ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -41,12 +44,13 @@ RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open(
 # as synthesis settings. With several settings files, each file's own top
 # counts as synthesis settings.
 config_section = awk 'FNR == 1 { keep = ("$(1)" == "Synthesis") } \
-	/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finish)$$/ { keep = ($$0 == "\# $(1)") } \
+	/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|ECO|Finish)$$/ { keep = ($$0 == "\# $(1)") } \
 	keep' $(FLOW_CONFIG_FILES)
 
+# A third argument names a second section that the stage reads.
 define stage_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(call config_section,$(2)); } | sha256sum > $@.new
+	@{ sha256sum $(1); $(call config_section,$(2)); $(if $(3),$(call config_section,$(3));) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -58,7 +62,7 @@ define restore
 	cp $(BLOCK_DIR)/$(1).sdc $(ORFS_RESULTS)/$(2).sdc
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish views update-views images stage_inputs check-place check-floorplan vars-file
+.PHONY: synth floorplan place cts grt route eco hold finish views update-views images stage_inputs check-place check-floorplan vars-file
 
 PLACED_ODB = $(BLOCK_DIR)/place.odb
 
@@ -69,6 +73,7 @@ cts: $(BLOCK_DIR)/cts.odb
 grt: $(BLOCK_DIR)/grt.odb
 route: $(BLOCK_DIR)/route.odb
 eco: $(BLOCK_DIR)/eco.odb
+hold: $(BLOCK_DIR)/hold.odb
 finish: $(BLOCK_DIR)/final.odb
 
 stage_inputs:
@@ -92,9 +97,12 @@ $(BLOCK_DIR)/route.key: $(BLOCK_DIR)/grt.key stage_inputs
 	$(call stage_key,$<,Routing)
 
 $(BLOCK_DIR)/eco.key: $(BLOCK_DIR)/route.key stage_inputs
-	$(call stage_key,$< flow/extract.tcl flow/eco.tcl,Routing)
+	$(call stage_key,$< flow/extract.tcl flow/eco.tcl flow/cells.tcl,Routing,ECO)
 
-$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/eco.key stage_inputs
+$(BLOCK_DIR)/hold.key: $(BLOCK_DIR)/eco.key stage_inputs
+	$(call stage_key,$< flow/hold.tcl eco/detail_route.tcl eco/route.tcl,Routing,ECO)
+
+$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/$(FINISH_FROM).key stage_inputs
 	$(call stage_key,$< flow/finish.tcl,Finish)
 
 # Synthesis
@@ -148,11 +156,34 @@ $(BLOCK_DIR)/eco.odb: $(BLOCK_DIR)/eco.key $(BLOCK_DIR)/route.odb
 	cp $(ORFS_RESULTS)/5_4_eco.odb $@
 	cp $(ORFS_RESULTS)/5_4_eco.sdc $(BLOCK_DIR)/eco.sdc
 
+# Hold repair on the routed database where the threshold-voltage ECO leaves
+# hold under the margin (flow/hold.tcl), for a design that sets FINISH_FROM to
+# hold: swaps timed one at a time, then buffers. The buffers' nets are routed in
+# place as the black level ECO's are, and the threshold-voltage ECO runs again
+# on the new wires. Without buffers, the swapped database is the result.
+HOLD_DIR = $(BLOCK_DIR)/hold
+HOLD_SESSION = PSC_ECO_DIR=$(abspath $(HOLD_DIR)) PSC_ECO_START=$(abspath $(BLOCK_DIR)/eco.odb)
+$(BLOCK_DIR)/hold.odb: $(BLOCK_DIR)/hold.key $(BLOCK_DIR)/eco.odb
+	$(call restore,eco,5_4_eco)
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	PSC_EXTRACT_STEM=5_4_eco $(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_5_extract
+	$(HOLD_SESSION) $(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/hold.tcl) RUN_LOG_NAME_STEM=5_5_hold
+	@if [ "$$(cat $(HOLD_DIR)/buffers.txt)" = 0 ]; then \
+	  cp $(HOLD_DIR)/swapped.odb $@ && cp $(HOLD_DIR)/swapped.sdc $(BLOCK_DIR)/hold.sdc; exit; fi; \
+	set -e; \
+	$(HOLD_SESSION) PSC_ECO_ROUTE_ITERATIONS=20 PSC_ECO_ROUTE_LOG=5_5_hold_route PSC_ECO_ROUTE_PINS=/dev/null \
+	  $(call ORFS_AT,$(THREADS_ROUTE)) run RUN_SCRIPT=$(abspath eco/detail_route.tcl) RUN_LOG_NAME_STEM=5_5_hold_route; \
+	$(HOLD_SESSION) $(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=5_5_hold_fill; \
+	PSC_EXTRACT_STEM=5_route $(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_5_extract_route; \
+	$(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco; \
+	cp $(ORFS_RESULTS)/5_4_eco.odb $@; \
+	cp $(ORFS_RESULTS)/5_4_eco.sdc $(BLOCK_DIR)/hold.sdc
+
 # Final report and GDS. The ECO database takes the place of the stock fill
 # step's output, since the platform has no metal fill rules.
-$(BLOCK_DIR)/final.odb: $(BLOCK_DIR)/final.key $(BLOCK_DIR)/eco.odb
-	$(call restore,eco,6_1_fill)
-	cp $(BLOCK_DIR)/eco.sdc $(ORFS_RESULTS)/6_final.sdc
+$(BLOCK_DIR)/final.odb: $(BLOCK_DIR)/final.key $(BLOCK_DIR)/$(FINISH_FROM).odb
+	$(call restore,$(FINISH_FROM),6_1_fill)
+	cp $(BLOCK_DIR)/$(FINISH_FROM).sdc $(ORFS_RESULTS)/6_final.sdc
 	$(call ORFS_AT,$(THREADS_FINISH)) do-6_report do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $@
 	cp $(ORFS_RESULTS)/6_final.gds $(BLOCK_DIR)/final.gds
