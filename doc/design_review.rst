@@ -177,8 +177,8 @@ level held. The plan carries the fix of every finding below.
      - the grade's first placement and its clock tree, class report for ``gen_sample[*].level``; sign-off setup at SS on the grade's final database
    * - F3
      - medium
-     - SRAM clock lead range. The worst SRAM input hold at FF is +8.4 ps (``gen_bank[2]`` ``wd_in[45]``), 0.4 ps over the 8 ps guard band and already 3.6 ps under the 12 ps repair margin. The fakeram_256x64 view has a flat 50 ps hold and 50 ps setup on every input and a flat 218 ps clock to output (239.8 ps at 1.10, 196.2 ps at 0.90), so that hold margin rests on the SRAM clock leading the flops. The range of 0 to about 50 ps was checked for setup only (at 50 ps the SRAM input setup is 62.7 − 33 = +29.7 ps at worst, at 0 ps the read path is 133.6 − 22 = +111.6 ps, both fine). At a lead of 0 the hold slack becomes 8.4 ps less the present lead at FF. The plan gives 17 to 22 ps with no corner, and the cell part of a lead about halves at FF, so take 9 to 22 ps, which leaves −0.6 to −13.6 ps. The repair would then have to buffer up to 592 SRAM input pins (8 banks of 64 data, 8 address, write and chip enable) in the channel that also holds the bank select and the window file.
-     - The lead is bounded from below by its present 17 ps at FF (at least 12 ps of hold at the SRAM inputs at FF with the 0.90 derate) and from above by about 50 ps at SS. The launch registers of the SRAM address and write data stay LVT.
+     - SRAM clock lead range. The worst SRAM input hold at FF is +8.4 ps (``gen_bank[2]`` ``wd_in[45]``, timed against the view's 50 ps check), 0.4 ps over the 8 ps guard band and already 3.6 ps under the 12 ps repair margin. The fakeram_256x64 view has a flat 50 ps hold and 50 ps setup on every input and a flat 218 ps clock to output (239.8 ps at 1.10, 196.2 ps at 0.90), so that hold margin rests on the SRAM clock leading the flops. The range of 0 to about 50 ps was checked for setup only (at 50 ps the SRAM input setup is 62.7 − 33 = +29.7 ps at worst, at 0 ps the read path is 133.6 − 22 = +111.6 ps, both fine). At a lead of 0 the hold slack becomes 8.4 ps less the present lead at FF. The plan gives 17 to 22 ps with no corner, and the cell part of a lead about halves at FF, so take 9 to 22 ps, which leaves −0.6 to −13.6 ps. The repair would then have to buffer up to 592 SRAM input pins (8 banks of 64 data, 8 address, write and chip enable) in the channel that also holds the bank select and the window file.
+     - The lead is bounded from below by its present 17 ps at FF and from above by about 50 ps at SS, and the hold repair takes every SRAM input to 12 ps at FF against the view's hold check derated by 10% (55 ps). The launch registers of the SRAM address and write data stay LVT.
      - make fast-own-checks clock-report (SRAM clock pins against the mean at SS and FF); sign-off timing at FF on the grade's final database, hold at the fakeram_256x64 pins
    * - F4
      - medium

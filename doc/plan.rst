@@ -677,8 +677,11 @@ Timing budgets
 
 The clock is 941 ps at the slow corner (SS, 0.63 V, 100 C), with 28 ps of setup and
 8 ps of hold uncertainty and 5% on-chip variation on cells and nets, early and late.
-The SRAM has a typical view only, so its delays carry 10% instead. All port budgets
-count from the mean clock arrival at the registers, as the constraints state them.
+The SRAM has a typical view only, so its clock-to-output delay carries 10% instead
+(218 ps in the view, 196 to 240 ps derated). In releases 1.0 and 1.1 its setup and
+hold checks are the view's flat 50 ps at every input, with no derate. Release 1.2
+derates those checks by 10% as well, to 55 ps. All port budgets count from the mean
+clock arrival at the registers, as the constraints state them.
 
 ==================================  ===========  ==========================================
 Interface or path                   Outside      Left inside the block
@@ -886,7 +889,9 @@ register to register                --           805 ps less setup time and skew
 ==================================  ===========  ==========================================
 
 The grade's constraints are ``constraints/fast/func.sdc``, which differs from release
-1.0's only in these figures. Shift mode keeps ``constraints/shift.sdc``.
+1.0's in these figures and in the SRAM's setup and hold checks, which carry 10%
+(Timing budgets). Shift mode has ``constraints/fast/shift.sdc``, release 1.0's shift
+constraints with the same SRAM check derate.
 
 Path classes
 ~~~~~~~~~~~~
@@ -1058,16 +1063,19 @@ The SRAM clock pins hang on the register tree as in release 1.0, so the SRAMs le
 flops by about the same amount (22.1 ps at SS and 17.1 ps at FF in run closure). A
 lead helps the read path into the window file and hold at the SRAM inputs, and costs
 setup into the SRAM inputs. The SRAM's view asks a flat 50 ps of setup and of hold at
-every input and gives 218 ps from clock to output. On release 1.1's layout at 833 ps
-the read path has +133.6 ps, the worst SRAM input (``gen_bank[3]`` ``ce_in``) +62.7 ps
-of setup, and the worst SRAM input hold at FF is +8.4 ps (``gen_bank[2]``
-``wd_in[45]``), which does not depend on the period and already rests on the lead.
-The lead is therefore bounded on both sides: at least its present 17 ps at FF, so that
-the SRAM inputs keep at least 12 ps of hold at FF with the 0.90 derate, and at most
-about 50 ps at SS, where the SRAM input setup keeps about +30 ps. The tree keeps
-release 1.0's structure, and the launch registers of the SRAM address and write data
-stay LVT. Every figure through the SRAM rests on its typical-only view with a 10%
-derate, and is an estimate.
+every input and gives 218 ps from clock to output, and the grade derates all three by
+10%, so each input check asks 55 ps (Timing budgets). On release 1.1's layout at
+833 ps, timed with the view's 50 ps checks, the read path has +133.6 ps, the worst
+SRAM input (``gen_bank[3]`` ``ce_in``) +62.7 ps of setup, and the worst SRAM input
+hold at FF is +8.4 ps (``gen_bank[2]`` ``wd_in[45]``). The derated checks take 5 ps
+off both input figures. Hold at the SRAM inputs does not depend on the period and
+rests on the lead. The lead is therefore bounded on both sides: at least its present
+17 ps at FF, below which the hold repair must buffer the SRAM inputs in the channel
+(run fast-3), and at most about 50 ps at SS, where the SRAM input setup keeps about
++25 ps against the derated check. The hold repair then takes every SRAM input to its
+12 ps margin against the 55 ps check. The tree keeps release 1.0's structure, and the
+launch registers of the SRAM address and write data stay LVT. Every figure through
+the SRAM rests on its typical-only view and is an estimate.
 
 Power grid and shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BLOCK_DIR=$(FAST_DIR) ORFS_HOME=$(FAST_
 	FLOW_CONFIG_FILES="flow/config.mk fast/config.mk" FLOW_SDC=constraints/fast/func.sdc \
 	MODE_SDC_shift=constraints/fast/shift.sdc FINISH_FROM=hold
 
-.PHONY: fast-rtl fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-eco fast-hold fast-finish \
+.PHONY: fast-rtl fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-eco fast-hold-place fast-hold fast-finish \
 	fast-check-place fast-check-floorplan fast-early fast-report fast-images fast-views fast-update-views \
 	fast-abstract fast-own-checks fast-equiv
 
@@ -30,7 +30,7 @@ $(FAST_DIR)/source.key: stage_inputs
 
 # Stages, each saved under build/fast and run again only when the content of
 # its inputs changes, as release 1.0's are
-fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-eco fast-hold fast-finish: fast-rtl
+fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-eco fast-hold-place fast-hold fast-finish: fast-rtl
 	$(FAST_MAKE) $(patsubst fast-%,%,$@)
 
 fast-check-place fast-check-floorplan: fast-rtl

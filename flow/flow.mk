@@ -62,9 +62,10 @@ define restore
 	cp $(BLOCK_DIR)/$(1).sdc $(ORFS_RESULTS)/$(2).sdc
 endef
 
-.PHONY: synth floorplan place cts grt route eco hold finish views update-views images stage_inputs check-place check-floorplan vars-file
+.PHONY: synth floorplan place cts grt route eco hold-place hold finish views update-views images stage_inputs check-place check-floorplan vars-file
 
 PLACED_ODB = $(BLOCK_DIR)/place.odb
+HOLD_DIR = $(BLOCK_DIR)/hold
 
 synth: $(BLOCK_DIR)/synth.odb
 floorplan: $(BLOCK_DIR)/floorplan.odb
@@ -73,6 +74,7 @@ cts: $(BLOCK_DIR)/cts.odb
 grt: $(BLOCK_DIR)/grt.odb
 route: $(BLOCK_DIR)/route.odb
 eco: $(BLOCK_DIR)/eco.odb
+hold-place: $(HOLD_DIR)/buffers.txt
 hold: $(BLOCK_DIR)/hold.odb
 finish: $(BLOCK_DIR)/final.odb
 
@@ -99,8 +101,11 @@ $(BLOCK_DIR)/route.key: $(BLOCK_DIR)/grt.key stage_inputs
 $(BLOCK_DIR)/eco.key: $(BLOCK_DIR)/route.key stage_inputs
 	$(call stage_key,$< flow/extract.tcl flow/eco.tcl flow/cells.tcl,Routing,ECO)
 
-$(BLOCK_DIR)/hold.key: $(BLOCK_DIR)/eco.key stage_inputs
-	$(call stage_key,$< flow/hold.tcl eco/detail_route.tcl eco/route.tcl,Routing,ECO)
+$(BLOCK_DIR)/hold_place.key: $(BLOCK_DIR)/eco.key stage_inputs
+	$(call stage_key,$< flow/hold.tcl,Routing,ECO)
+
+$(BLOCK_DIR)/hold.key: $(BLOCK_DIR)/hold_place.key stage_inputs
+	$(call stage_key,$< eco/detail_route.tcl eco/route.tcl,Routing,ECO)
 
 $(BLOCK_DIR)/final.key: $(BLOCK_DIR)/$(FINISH_FROM).key stage_inputs
 	$(call stage_key,$< flow/finish.tcl,Finish)
@@ -161,13 +166,14 @@ $(BLOCK_DIR)/eco.odb: $(BLOCK_DIR)/eco.key $(BLOCK_DIR)/route.odb
 # hold: swaps timed one at a time, then buffers. The buffers' nets are routed in
 # place as the black level ECO's are, and the threshold-voltage ECO runs again
 # on the new wires. Without buffers, the swapped database is the result.
-HOLD_DIR = $(BLOCK_DIR)/hold
 HOLD_SESSION = PSC_ECO_DIR=$(abspath $(HOLD_DIR)) PSC_ECO_START=$(abspath $(BLOCK_DIR)/eco.odb)
-$(BLOCK_DIR)/hold.odb: $(BLOCK_DIR)/hold.key $(BLOCK_DIR)/eco.odb
+$(HOLD_DIR)/buffers.txt: $(BLOCK_DIR)/hold_place.key $(BLOCK_DIR)/eco.odb
 	$(call restore,eco,5_4_eco)
 	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
 	PSC_EXTRACT_STEM=5_4_eco $(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_5_extract
 	$(HOLD_SESSION) $(call ORFS_AT,$(THREADS_ECO)) run RUN_SCRIPT=$(abspath flow/hold.tcl) RUN_LOG_NAME_STEM=5_5_hold
+
+$(BLOCK_DIR)/hold.odb: $(BLOCK_DIR)/hold.key $(HOLD_DIR)/buffers.txt
 	@if [ "$$(cat $(HOLD_DIR)/buffers.txt)" = 0 ]; then \
 	  cp $(HOLD_DIR)/swapped.odb $@ && cp $(HOLD_DIR)/swapped.sdc $(BLOCK_DIR)/hold.sdc; exit; fi; \
 	set -e; \

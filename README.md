@@ -132,8 +132,13 @@ Weaknesses, each listed and none hidden:
 
 - The hold figure at FF sits on the ECO's 12 ps margin at many endpoints, 4 ps
   over the guard band. The chip's own flat timing has not been run.
-- The SRAM has a typical-only timing view; sign-off times it with a 10% derate, so
-  every path through it, and the SRAM's power, are estimates.
+- The SRAM has a typical-only timing view, so every path through it, and the
+  SRAM's power, are estimates. Releases 1.0 and 1.1 derate only its clock-to-output
+  delay by 10%. Its setup and hold checks stay at the view's flat 50 ps at every
+  input and corner, with no margin for the view itself. With those checks at 55 ps,
+  release 1.0's worst SRAM input hold at FF (`gen_bank[5]` `addr_in[7]`) falls
+  from +12.0 to +7.0 ps, under the 8 ps guard band (run sram-check,
+  runs/sram-check.rst). Release 1.2 derates the checks as well.
 - Release 1.0's one surviving mutant (bank 3 chip enable stuck at 1) is now
   caught by the bench's SRAM use check, which counts every SRAM enable against
   the writes and the refill reads that the plan gives: `signoff run
