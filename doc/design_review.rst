@@ -179,7 +179,7 @@ level held. The plan carries the fix of every finding below.
      - medium
      - SRAM clock lead range. The worst SRAM input hold at FF is +8.4 ps (``gen_bank[2]`` ``wd_in[45]``, timed against the view's 50 ps check), 0.4 ps over the 8 ps guard band and already 3.6 ps under the 12 ps repair margin. The fakeram_256x64 view has a flat 50 ps hold and 50 ps setup on every input and a flat 218 ps clock to output (239.8 ps at 1.10, 196.2 ps at 0.90), so that hold margin rests on the SRAM clock leading the flops. The range of 0 to about 50 ps was checked for setup only (at 50 ps the SRAM input setup is 62.7 − 33 = +29.7 ps at worst, at 0 ps the read path is 133.6 − 22 = +111.6 ps, both fine). At a lead of 0 the hold slack becomes 8.4 ps less the present lead at FF. The plan gives 17 to 22 ps with no corner, and the cell part of a lead about halves at FF, so take 9 to 22 ps, which leaves −0.6 to −13.6 ps. The repair would then have to buffer up to 592 SRAM input pins (8 banks of 64 data, 8 address, write and chip enable) in the channel that also holds the bank select and the window file.
      - The lead is bounded from below by its present 17 ps at FF and from above by about 50 ps at SS, and the hold repair takes every SRAM input to 12 ps at FF against the view's hold check derated by 10% (55 ps). The launch registers of the SRAM address and write data stay LVT.
-     - make fast-own-checks clock-report (SRAM clock pins against the mean at SS and FF); sign-off timing at FF on the grade's final database, hold at the fakeram_256x64 pins
+     - make fast-own-checks clock-report (SRAM clock pins against the mean at SS and FF); sign-off timing at FF on the grade's final database, hold at the fakeram_256x64 pins against the derated 55 ps check (run fast-5: +12.15 ps)
    * - F4
      - medium
      - SLVT threshold-voltage swaps on the hold-buffered input path. The input class is setup-critical and carries six hold BUFx2, which the setup repair will swap. Each SLVT BUFx2 (20 ps slew, 5.76 fF) saves 27.6 − 22.9 = 4.7 ps to 29.2 − 24.2 = 5.0 ps at SS, 29.6 to 31.5 ps for six with the derate, and loses 15.9 − 13.8 = 2.1 ps at FF, 12.0 ps for six early-derated. Hold falls from the 12 ps margin to about 0 ps, 8 ps under the guard band, and the hold repair adds back one LVT BUFx2 (15.1 ps at FF, 29.0 to 30.7 ps at SS). The net setup gain is −1.1 to +2.5 ps, bought with six SLVT cells a port bit, so the repairs cannot close this class and only churn it.

@@ -350,24 +350,28 @@ These figures rest on models that are not signed-off views, or on a sample:
 * DRC was judged on sampled windows, with the SRAMs taken as their LEF pins: 195 of
   the die's 322 windows in the three draws of run closure.
 
-Release 1.2 (speed grade, not signed off)
------------------------------------------
+Release 1.2 (speed grade, not yet released)
+-------------------------------------------
 
-Release 1.2 is release 1.1's function hardened anew at 833 ps. It is not signed off
-yet: on its best routed database (run fast-4, runs/fast.rst) hold at FF is
-+7.667 ps against the block's guard band of 8 ps, and every other check passes.
-What differs for the chip team, from run fast-4:
+Release 1.2 is release 1.1's function hardened anew at 833 ps. Its database of run
+fast-5 (runs/fast.rst) gives SIGNOFF PASS psc_fast, with +20.5 ps of setup at SS and
++10.9 ps of hold at FF. It is not released yet: 5 of the 299 stream port registers
+are clocked 25.1 ps ahead of the flops' mean at SS, 0.1 ps beyond the project's own
+bound of 25 ps, and the release run has not been made. What differs for the chip
+team, from run fast-5:
 
 * Floorplan: nothing. The outline, pins and pin order are release 1.0's (sign-off's
   frozen check), and the abstract ``views/fast/psc.lef`` equals ``views/psc.lef``
   below its header (``make fast-abstract``).
 * Timing views: ``views/fast`` holds the Liberty views of both modes at SS, TT and
-  FF, written one mode and corner a session as release 1.0's are. The function
-  mode's constraints are ``constraints/fast/func.sdc``: the clock at 833 ps, 542 ps
-  outside on the input stream, 400 ps on the output stream.
-* Clock: the SRAMs lead the flops' mean arrival by 17.3 ps at SS and 14.7 ps at FF,
-  through two buffers in series each, and the stream port registers lie within
-  22.1 ps of the mean at both corners.
+  FF, written one mode and corner a session as release 1.0's are. The constraints
+  are ``constraints/fast/func.sdc`` (the clock at 833 ps, 542 ps outside on the
+  input stream, 400 ps on the output stream) and ``constraints/fast/shift.sdc``.
+  Both derate the SRAM's setup and hold checks by 10% as well as its delay, and the
+  worst SRAM input hold at FF is +12.15 ps against the 55 ps check.
+* Clock: the SRAMs lead the flops' mean arrival by 18.4 ps at SS and 14.9 ps at FF,
+  through two buffers in series each. The stream port registers lie within 25.1 ps
+  of the mean at SS and 20.3 ps at FF.
 * Power: 76.4 mW at TT on the sustained sixteen-frame run with four black levels,
   counted as release 1.0's is (with the specification's 3 mW a SRAM on top of the
   SRAM view's own power). Static IR drop passes sign-off's 3% limit. Leakage at each

@@ -559,7 +559,8 @@ The grade's RTL is release 1.1's (``rtl/`` with the ECO's patch, copied to
 ``build/fast/rtl`` by ``make fast-rtl``), so its bench is release 1.1's, run from
 the grade's design file ``fast/design.json`` at 833 ps. Sign-off of run fast-1 ran
 it on the grade's RTL and netlists: bench 15 of 15, gatesim 24 of 24, coverage,
-mutants and equivalence pass (runs/fast.rst).
+mutants and equivalence pass (runs/fast.rst), and sign-off of run fast-5, whose
+database gives SIGNOFF PASS psc_fast, ran them again with the same result.
 
 The own checks run on the grade's final database with the grade's constraints and
 period (``make fast-own-checks``: ``OWN_SDC``, ``OWN_PERIOD_NS`` and

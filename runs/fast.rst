@@ -157,6 +157,98 @@ stopped 0.3 ps short of the guard band: its last hold repair left +7.7 ps at FF 
 the flow, which sign-off read as +7.667 ps. The miss stands in ``tb/pending``. The
 next step is a hold ECO on the routed database, which was not run in this session.
 
+Run fast-5: SRAM checks derated, hold repaired after routing
+------------------------------------------------------------
+
+fast-4's flow with two changes, built from synthesis at commits 4e690e2 to 960d753
+in an empty build folder. The SRAM's setup and hold checks carry 10% in both of the
+grade's modes (55 ps for the view's 50 ps, run sram-check, runs/sram-check.rst), so
+the repairs and sign-off see the same requirement. And hold is mended after the
+threshold-voltage ECO by a stage of its own (``flow/hold.tcl``, ``make fast-hold``).
+
+The tree's hold repair put 3,542 buffers in (fast-4: 3,468), and global route used
+18.74% with no overflow at +27.9 ps (flow). Detailed routing took 1 h 22 min to no
+violation. The ECO as it stood then made 155 swaps, 135 of them launching registers
+from L to R, and took setup at SS from +20.5 to +3.6 ps while hold at FF rose from
++0.2 to +7.3 ps (flow). A register's swap moves its own setup time at D, which the
+ECO's guard at the register's outputs does not see, and its figures drift as it
+swaps without reading the parasitics again. The grade's ECO now makes setup swaps
+only (``PSC_ECO_HOLD_SWAPS = 0``), and ran again with none to make.
+
+The hold stage reads the parasitics again at every pass and keeps a swap only if the
+endpoint's hold rises and every pin of the cell keeps 20 ps of setup. It tries the
+capturing register first, since the SDFHx1 in L asks 5.3 ps of hold at D at FF and
+R and SL 3.3 ps, and SL also the shortest setup: on ``input_data[88]`` at global
+route, L to SL gave +2.0 ps of hold and +4.3 ps of setup. It made 261 swaps (203
+registers L to R, 47 L to SL, 6 SL to L, 5 buffers and gates L to R), which took hold
+at FF from +0.2 to +8.2 ps with setup at SS still +20.5 ps (flow). Seven endpoints
+under 12 ps with room for a BUFx2 took one (12 nets routed in place in 24.6 min, no
+violation, 283 of the 295 rule nets' wires put back as they were). One was left::
+
+    [INFO FLW-0940] 7 endpoints get a hold buffer, 1 are left.
+    [WARNING FLW-0941] Hold endpoint left: u_ingest/input_data[88]$_DFF_P_/D: hold 11.1 ps, setup 46.4 ps
+    [INFO FLW-0943] 7 hold buffers placed, wires of 5 nets taken off.
+
+After the buffers' route the flow reads +20.5 ps of setup at SS and +11.1 ps of hold
+at FF.
+
+Worst SRAM input hold at FF on the final database, one corner, sign-off libraries,
+extracted parasitics and ``constraints/fast/func.sdc``::
+
+    Startpoint: u_row_buffer/u_row_store/gen_bank[7].address[1]$_DFF_P_
+    Endpoint: u_row_buffer/u_row_store/gen_bank[7].u_sram/u_macro
+      22.32  289.36 v u_row_buffer/u_row_store/gen_bank[7].u_sram/hold9406/Y (BUFx2_ASAP7_75t_R)
+       2.67  292.03 v u_row_buffer/u_row_store/gen_bank[7].u_sram/u_macro/addr_in[1] (fakeram_256x64)
+       3.33  236.85 ^ u_row_buffer/u_row_store/gen_bank[7].u_sram/u_macro/clk (fakeram_256x64)
+       8.00  244.85   clock uncertainty
+     -19.98  224.88   clock reconvergence pessimism
+      55.00  279.88   library hold time
+              12.15   slack (MET)
+
+The record run (``signoff run signoff/psc_fast.toml -j 8 --record``,
+``fast/signoff-fast-5-record.txt``) wrote the grade's 16 figures to
+``runs/signoff.csv`` and passed every check, but failed goals and record on the two
+``tb/pending`` rows of fast-4, which nothing failed under any more::
+
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail pending/hold_slack_ns: nothing fails under the pending row psc_fast:goals:hold_slack_ns: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row psc_fast:record: remove the row
+
+With the rows taken out, the next run on the same database (``fast/signoff-fast-5.txt``)
+compared the record and passed::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... cell_area_um2=8359.5 ... power_mw=76.388 period_ns=0.833 setup_slack_ns=0.020508 hold_slack_ns=0.010862 ...
+    SIGNOFF PASS psc_fast: 32 passed; not applicable: antenna, levels
+
+``make fast-own-checks`` passed every check but the clock report, and the abstract
+equals release 1.0's (``ABSTRACT PASS``). The SRAMs lead the flops' mean by 18.4 ps
+at SS and 14.9 ps at FF, but 5 of the 299 stream port registers sit 25.1 ps ahead of
+the mean at SS, 0.1 ps beyond the own bound of 25 ps (20.3 ps at FF)::
+
+    CLOCK FAIL port registers 299, 5 beyond 25 ps of the flop mean at SS, worst -25.1 ps (u_ingest/input_data[57]$_DFF_P_/CLK)
+    CLOCK PASS port registers 299, 0 beyond 25 ps of the flop mean at FF, worst -20.3 ps (u_ingest/input_data[57]$_DFF_P_/CLK)
+
+The clock report on the ECO's database, before the hold stage, gives the same
+figures, so the miss comes from this build's tree and placement, not from the swaps.
+It stands in ``tb/pending``. SLVT is 1.49% of 57,472 cells (``fast/layout-fast-5.png``).
+
+==========================  ==========  ==========
+Figure                      fast-4      fast-5
+==========================  ==========  ==========
+SRAM checks                 50 ps       55 ps
+setup (sign-off, SS)        +13.8 ps    +20.5 ps
+hold (sign-off, FF)         +7.667 ps   +10.9 ps
+worst SRAM input hold, FF   not read    +12.15 ps
+hold buffers at the tree    3,468       3,542
+swaps after routing         206         261 (hold stage)
+buffers after routing       0           7
+port registers from mean    22.1 ps     25.1 ps (SS)
+cells                       57,379      57,472
+power at TT                 76.4 mW     76.4 mW
+==========================  ==========  ==========
+
 Router rule check
 -----------------
 
@@ -182,10 +274,14 @@ windows it judges.
 Not done or not checked
 -----------------------
 
-* The hold guard band of fast-4 (+7.667 ps against 8 ps).
-* The router check on fast-4's database, and the leakage at each corner and the
-  integration figures of the grade.
+* The own clock report's bound on the stream port registers in fast-5 (25.1 ps
+  against 25 ps at SS).
+* The router check on fast-4's and fast-5's databases, and the leakage at each
+  corner and the integration figures of the grade.
 * fast-2's bench, mutants and coverage, since the patch was not taken.
 * The router check's violations in the grade are counted, not removed.
-* TT is not timed by the flow. Every figure through the SRAM rests on its typical-only
-  view with a 10% derate.
+* TT is not timed by the flow. Every figure through the SRAM rests on its
+  typical-only view.
+* The hold stage has run on fast-5's database only; its swaps and buffers were
+  judged by sign-off, not by a second build.
+* No release run of the grade.

@@ -31,3 +31,19 @@ psc_black,setup_slack_ns,0.020233
 psc_black,synth_cells,53206
 psc_black,timed_endpoints,33380
 psc_black,wire_length_um,390122
+psc_fast,bench_cycles,6177
+psc_fast,bench_pixels_per_cycle,1.985
+psc_fast,bench_pixels_per_cycle_four,0.802
+psc_fast,cell_area_um2,8359.47
+psc_fast,core_area_um2,29392.7
+psc_fast,die_area_um2,30935.8
+psc_fast,die_aspect,1.6
+psc_fast,excepted_endpoints,0
+psc_fast,exceptions,2
+psc_fast,hold_slack_ns,0.010862
+psc_fast,period_ns,0.833
+psc_fast,power_mw,76.3881
+psc_fast,setup_slack_ns,0.020508
+psc_fast,synth_cells,53206
+psc_fast,timed_endpoints,33380
+psc_fast,wire_length_um,378028

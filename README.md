@@ -32,8 +32,11 @@ runs/release-1.0.rst). The lock, the rebuilt views, the faults and the record we
 judged. It rebuilt the layout of
 run closure byte for byte (the same routed and final databases), so the targets
 below hold for release 1.0 as well. Commits after b1f85e8 leave release 1.0's
-RTL, flow scripts and constraints as they are, and run release-1.1 rebuilt the
-same final database at commit 87cfe2c.
+RTL as it is. Its flow scripts have since gained switches that it leaves off and
+shared procedures (flow/cells.tcl), and its constraints a corrected comment, none
+of which changes what its stages do: run release-1.1 rebuilt the same final
+database at commit 87cfe2c, and the build of run sram-check at 7bd7355 made the
+same 161 ECO swaps as run closure and views byte for byte equal to those in views/.
 
 Release 1.1 (black level per colour channel, as an ECO on release 1.0's layout) is
 commit 87cfe2c, and is signed off. `make signoff RELEASE=1` ran once there, in the
@@ -82,7 +85,7 @@ modes and all corners meet the guard band goals of 10 and 8 ps; nets_rerouted is
 | ECO faults | frame 0's offset for every frame, Gr and Gb swapped, each caught by a named bench run | both caught by bench run black_phases; moved abstract pin caught by make black-abstract | release-1.1 | met |
 | `make signoff RELEASE=1` | from a clean checkout | SIGNOFF PASS on both releases, own checks pass, 2 h 1 min | release-1.1 | met |
 
-tb/pending, the project's one list of open items (the sign-off command takes one list, and the bench's folder holds it), holds two rows of the speed grade (its hold goal and its record) and none of releases 1.0 and 1.1.
+tb/pending, the project's one list of open items (the sign-off command takes one list, and the bench's folder holds it), holds one row of the speed grade (the own clock report's port register bound) and none of releases 1.0 and 1.1.
 
 What is handed over for release 1.0, all built by `make views` under build/views from the final
 database:
@@ -166,43 +169,53 @@ signoff/psc_fast.toml with the grade's locked limits. doc/plan.rst (1.2 GHz spee
 grade) derives its budgets and path classes, doc/design_review.rst gives its review
 (F1 to F7), and runs/fast.rst records its runs.
 
-**Release 1.2 is not signed off.** The best routed database is run fast-4's
-(the flow and settings of commit b867d9b, runs/fast.rst). Its sign-off passed 30 checks
-and failed one goal: hold is +7.667 ps at FF against the guard band of 8 ps (the
-slack itself is positive). Every own check and the abstract comparison pass on it.
-The miss stands in tb/pending with the record, which is written from the first
-grade database that signs off. No `make signoff RELEASE=1` has run with the grade.
-The table gives run fast-4's figures.
+**Release 1.2 gives SIGNOFF PASS psc_fast, but is not yet signed off as a whole.**
+Run fast-5 (runs/fast.rst) built the grade from synthesis with the files of commit
+960d753, with the SRAM's setup and hold checks derated by 10% in both of the grade's
+modes and hold repaired on the routed database by its own stage (flow/hold.tcl).
+Its record run (`signoff run signoff/psc_fast.toml -j 8 --record`) wrote the grade's
+figures to runs/signoff.csv and failed only on the two tb/pending rows that the
+database no longer needed, and the run after their removal ended in SIGNOFF PASS
+with the record compared. One own check misses: the clock report puts 5 of the 299
+stream port registers 25.1 ps ahead of the flops' mean at SS, 0.1 ps beyond the own
+bound of 25 ps (tb/pending). No `make signoff RELEASE=1` has run with the grade.
+The table gives run fast-5's figures.
 
 | Release 1.2 target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS psc_fast | 30 passed; failed: goals (hold_slack_ns) | fast-4 | open, in tb/pending |
-| Setup, both modes, SS/TT/FF | at least 0 at 833 ps; guard band 10 ps | +13.8 ps (function mode, SS) | fast-4 | met with the guard band |
-| Hold, both modes, SS/TT/FF | at least 0; guard band 8 ps | +7.667 ps (FF) | fast-4 | met, guard band missed by 0.33 ps |
-| Port budgets | 542 ps in, 400 ps out, from the mean clock arrival | timed in both modes; port registers within 22.1 ps of the flops' mean at SS and FF (own bound 25 ps) | fast-4 | met |
-| Outline, pins, abstract | release 1.0's | frozen check pass; abstract equal to views/psc.lef below its header | fast-4 | met |
-| SLVT share | at most 28% | 1.59% of 57,379 cells | fast-4 | met |
-| Cells, area | against release 1.1 | 57,379 placed cells, 8,352 um2 of cells (release 1.0: 55,451, 8,164 um2) | fast-4, closure | reported |
-| Power | reported | 76.4 mW at TT on the sustained sixteen-frame run (70.4 mW for release 1.0) | fast-4 | reported |
-| Static IR drop | at most 3% a rail | ir check pass | fast-4 | met |
-| Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | fast-4 | met |
-| Clock report (own) | SRAMs within 25 ps of the flops' mean | 17.3 ps ahead at SS, 14.7 ps at FF | fast-4 | met |
-| Own checks | all pass at 833 ps | OWN CHECKS PASS, ABSTRACT PASS | fast-4 | met |
-| Router rule check | zero, or every class counted and its cause found | 527 in run fast-1, counted by class, cause in runs/fast.rst; not run on fast-4 | fast-1 | open |
+| Sign-off | SIGNOFF PASS psc_fast | SIGNOFF PASS, record compared | fast-5 | met |
+| Setup, both modes, SS/TT/FF | at least 0 at 833 ps; guard band 10 ps | +20.5 ps (function mode, SS) | fast-5 | met with the guard band |
+| Hold, both modes, SS/TT/FF | at least 0; guard band 8 ps | +10.9 ps (FF) | fast-5 | met with the guard band |
+| SRAM input checks | 55 ps, the view's 50 ps derated by 10% (plan, Timing budgets) | 55 ps timed; worst SRAM input hold +12.15 ps at FF (`gen_bank[7]` `addr_in[1]`) | fast-5 | met |
+| Port budgets | 542 ps in, 400 ps out, from the mean clock arrival | timed in both modes and met | fast-5 | met |
+| Port registers (own bound) | within 25 ps of the flops' mean | 5 of 299 at -25.1 ps at SS; within 20.3 ps at FF | fast-5 | missed by 0.1 ps, in tb/pending |
+| Outline, pins, abstract | release 1.0's | frozen check pass; abstract equal to views/psc.lef below its header | fast-5 | met |
+| SLVT share | at most 28% | 1.49% of 57,472 cells | fast-5 | met |
+| Cells, area | against release 1.1 | 57,472 placed cells, 8,360 um2 of cells (release 1.0: 55,451, 8,164 um2) | fast-5, closure | reported |
+| Power | reported | 76.4 mW at TT on the sustained sixteen-frame run (70.4 mW for release 1.0) | fast-5 | reported |
+| Static IR drop | at most 3% a rail | ir check pass | fast-5 | met |
+| Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | fast-5 | met |
+| Clock report (own) | SRAMs within 25 ps of the flops' mean | 18.4 ps ahead at SS, 14.9 ps at FF | fast-5 | met |
+| Other own checks | pass at 833 ps | one-cycle paths, SLVT share, scan shift, floorplan, views, four-state and pixel rate pass; ABSTRACT PASS | fast-5 | met |
+| Router rule check | zero, or every class counted and its cause found | 527 in run fast-1, counted by class, cause in runs/fast.rst; not run on fast-4 or fast-5 | fast-1 | open |
 | `make signoff RELEASE=1` | from a clean checkout | not run | none | open |
 
 Still open for release 1.2:
 
-- Hold at FF: 0.33 ps under the guard band (tb/pending), then the record run and
-  the release run.
+- The own clock report's bound on the stream port registers, missed by 0.1 ps at SS
+  on 5 registers (tb/pending). The same figure stands on the database before the
+  hold stage, so it comes from this build's tree, not from the repair.
+- The release run, `make signoff RELEASE=1` from a clean checkout.
 - The router's own rule check is not zero: 527 violations after the grade's detailed
   route in run fast-1 (499 of them between shapes of one net, most at one of its own
   pins). Release 1.0's 492 come from its detailed route too, not from a later step
   (runs/fast.rst). Sign-off's deck passes the windows it judges.
 - The black level patch (fast/black_level.patch) is written and proven equivalent,
   but not applied, since the routed grade meets its timing without it.
-- Leakage at each corner and the IR figure of the grade are
-  not extracted yet; doc/integration.rst has a short release 1.2 section.
+- Leakage at each corner and the IR figure of the grade are not extracted yet;
+  doc/integration.rst has a short release 1.2 section.
+- The hold stage (flow/hold.tcl) is new with this run and has run on one database
+  only.
 
 RTL freeze
 ----------
@@ -261,7 +274,7 @@ fast-4). Other targets:
 | make black-rtl, black-bench | the patched copies of the RTL and bench under build/black, and the ECO's twelve bench runs |
 | make black-synth, black-patch, black-route, black-finish | the ECO's stages on release 1.0's final database, saved under build/black |
 | make black-views, black-own-checks, black-abstract | the ECO's views, its own checks, and its abstract against release 1.0's |
-| make fast-synth, fast-floorplan, fast-place, fast-cts, fast-grt, fast-route, fast-eco, fast-finish | the speed grade's stages, release 1.0's rules run with the grade's design file, settings and constraints, saved under build/fast |
+| make fast-synth, fast-floorplan, fast-place, fast-cts, fast-grt, fast-route, fast-eco, fast-hold-place, fast-hold, fast-finish | the speed grade's stages, release 1.0's rules run with the grade's design file, settings and constraints, saved under build/fast; fast-hold-place and fast-hold are the grade's hold repair on the routed database (swaps, then buffers routed in place) |
 | make fast-views, fast-update-views, fast-own-checks, fast-abstract | the grade's views, their copy into views/fast, its own checks at 833 ps, and its abstract against release 1.0's |
 | make fast-report STAGE=place, fast-early, fast-check-floorplan, fast-equiv | the grade's worst path by class at a stage, `signoff run --early` and the floorplan check on its placed database, and its ingest proven equal to release 1.1's |
 

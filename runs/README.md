@@ -4,7 +4,7 @@ Runs
 Each row is a flow run that reached the stage named. Slack is at SS in function mode
 with 5% OCV and the uncertainties; before the clock tree it is with ideal clocks and
 placement parasitics, so it is an estimate. Hold is at FF. The SRAM timing rests on
-the kit's typical-only view with a 10% derate.
+the kit's typical-only view, with a 10% derate on its delay, and from run fast-5 on, in the speed grade, on its setup and hold checks too.
 
 | Run | RTL | Stage reached | WNS (ps) | TNS (ps) | Hold WNS (ps) | GR overflow | DRC | Std cell area (um2) | Utilisation | Record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -32,6 +32,8 @@ the kit's typical-only view with a 10% derate.
 | fast-2 | fast-1 with fast/black_level.patch | global route | +16.0 at global route (flow) | 0 | n/a | 0 (19.0%) | n/a | n/a | n/a | fast.rst |
 | fast-3 | fast-1 with SRAM clock buffers one level lower | global route (stopped, GRT-0116) | n/a | n/a | 4,039 hold buffers at the tree | 1 on M2 | n/a | n/a | n/a | fast.rst |
 | fast-4 | speed grade, two buffers in series to each SRAM | GDS, views, whole sign-off: 30 passed, failed goals (hold 7.667 ps against 8); own checks pass | +13.8 sign-off | 0 | +7.667 sign-off | 0 (19.0%) | sign-off drc pass; router check not run | 8,352 cells (sign-off) | 48% | fast.rst |
+| sram-check | release 1.0 rebuilt at 7bd7355, timed at FF with the SRAM's checks derated | timing sessions only; views equal to the committed ones | n/a | n/a | +12.0 with 50 ps checks, +7.0 with 55 ps | n/a | n/a | n/a | n/a | sram-check.rst |
+| fast-5 | speed grade, SRAM checks derated, hold stage after the ECO, files of 960d753 | GDS, views, whole sign-off: SIGNOFF PASS with the record; own clock report misses the port register bound by 0.1 ps | +20.5 sign-off | 0 | +10.9 sign-off | 0 (18.7%) | sign-off drc pass; router check not run | 8,360 cells (sign-off) | 48% | fast.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
