@@ -40,3 +40,15 @@ proc output_slew {inst_name} {
     }
     return $worst
 }
+
+# The max_transition of the ASAP7 cells' Liberty views, in ps.
+set slew_limit 320
+
+# Worst setup and hold slack and their totals at each corner
+proc report_slack {label} {
+    foreach corner $::env(CORNERS) {
+        puts [format "%s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}

@@ -41,16 +41,6 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_guard [expr {$hold_margin + 10}]
 set setup_guard [expr {$setup_margin + 20}]
 set max_passes 20
-# The max_transition of the ASAP7 cells' Liberty views, in ps.
-set slew_limit 320
-
-proc report_slack {label} {
-    foreach corner $::env(CORNERS) {
-        puts [format "%s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-    }
-}
 
 source $::env(FLOW_DIR)/cells.tcl
 

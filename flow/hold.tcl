@@ -29,16 +29,6 @@ set_propagated_clock [all_clocks]
 
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-# The max_transition of the ASAP7 cells' Liberty views, in ps.
-set slew_limit 320
-
-proc report_slack {label} {
-    foreach corner $::env(CORNERS) {
-        puts [format "%s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-    }
-}
 
 proc hold_paths {} {
     return [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
