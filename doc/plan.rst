@@ -1050,11 +1050,19 @@ clock slew and 1.4 to 5.8 fF), an SLVT capture register needs up to 2.7 ps more 
 and an SLVT BUFx2 is about 2 ps faster. The 12 ps repair margin leaves 4 ps over the
 guard band, so a path left at 12 ps whose launch register is swapped afterwards would
 fall to about 6 ps. Hold repair is therefore the last repair of every stage that can
-swap cells: after the tree, at global route and in the ECO, whose hold swaps follow
-its setup swaps, and no swap follows the last hold repair. Sign-off times hold at FF
-alone, so a swap that breaks hold cannot pass unseen. The flow keeps its registers
-LVT unless a repair swaps one, and the run records give the registers' threshold
-voltage mix with hold at FF at each stage.
+swap cells: after the tree, at global route and after the ECO's setup swaps, and no
+swap follows the last hold repair. Sign-off times hold at FF alone, so a swap that
+breaks hold cannot pass unseen. The flow keeps its registers LVT unless a repair
+swaps one, and the run records give the registers' threshold voltage mix with hold
+at FF at each stage.
+
+After routing, the grade mends hold in a stage of its own (``flow/hold.tcl``). Each
+swap on a path under the 12 ps margin is timed alone and kept only if the endpoint's
+hold rises and every pin of the cell keeps 20 ps of setup, since a register swapped
+for its outputs also moves its own setup time at D. The capturing register is tried
+too: on ``input_data[88]`` at global route the SDFHx1 asked 5.3 ps of hold at D at FF
+in L and 3.3 ps in R or SL (run fast-5). Where swaps leave an endpoint under the
+margin and its setup covers a BUFx2, one goes in front of it and is routed in place.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
