@@ -253,9 +253,9 @@ lock,design,bench` (the ECO's patched RTL, made by `make black-rtl`) and `signof
 signoff/psc_fast.toml --only lock,design`, beside release 1.0's flow through
 placement with `signoff run --early` on its placed database and the floorplan
 check, and beside the speed grade's flow through placement with the same two on
-its placed database. A fresh clone of da49483 ran `.ci/run` with an empty HOME to
-rc 0 in 691 s (11.5 min) on an idle machine (653 s for b867d9b, beside the grade's clock tree and global route of run
-fast-4). Other targets:
+its placed database. A fresh clone of 07e8c0a ran `.ci/run` with an empty HOME to
+rc 0 in 1,691 s (28 min), beside the grade's own checks on the same machine (691 s
+for da49483 on an idle machine). Other targets:
 
 | Target | What it does |
 |---|---|
