@@ -342,9 +342,9 @@ These figures rest on models that are not signed-off views, or on a sample:
   estimate, and so are the SRAM power and leakage above, which the same view gives
   at every corner. In releases 1.0 and 1.1 the constraints derate the SRAM's clock
   to output by 10% at every corner, but not its setup and hold checks, which are the
-  view's 50 ps with no margin. With the checks raised by 10% to 55 ps, release
-  1.0's worst SRAM input hold at FF is +7.0 ps instead of +12.0 ps (run sram-check),
-  under the block's 8 ps guard band. Release 1.2 derates the checks too.
+  view's 50 ps with no margin. With the checks raised by 10% to 55 ps, the worst
+  SRAM input hold at FF of releases 1.0 and 1.1 is +7.0 ps instead of +12.0 ps
+  (runs sram-check and rebuild-628d1c6), under the block's 8 ps guard band. Release 1.2 derates the checks too.
 * Power comes from a workload run without cell delays, so glitch power is left out,
   and the IR drop rests on that power.
 * DRC was judged on sampled windows, with the SRAMs taken as their LEF pins: 195 of

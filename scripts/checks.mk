@@ -7,7 +7,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_CORES) -exit
 # Tool notes go to the log only.
 CHECK_QUIET = grep -v '^\[\(INFO\|WARNING\)'
 
-.PHONY: onecycle-paths slvt-share scan-shift clock-report compare-views integration-figures
+.PHONY: onecycle-paths slvt-share scan-shift clock-report compare-views integration-figures sram-hold
 
 # Function-mode constraints and clock period of the grade under check
 SDC = constraints/func.sdc
@@ -49,6 +49,20 @@ clock-report:
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_ss.log | $(CHECK_QUIET) || status=1; \
 	CHECK_DB=$(or $(DB),build/psc/cts.odb) CHECK_CORNER=FF CHECK_SPEF=$(SPEF) CHECK_SDC="$(SDC)" $(if $(PORT_LIMIT_PS),CHECK_PORT_LIMIT_PS=$(PORT_LIMIT_PS)) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_ff.log | $(CHECK_QUIET) || status=1; \
+	exit $$status
+
+# Worst hold and setup at the SRAM inputs at FF on DB with SPEF, once with the
+# view's checks and once with them derated by SRAM_CHECK_DERATE (a report for
+# the run records; runs/sram-check.rst gives its use).
+SRAM_CHECK_DERATE = 1.10
+sram-hold:
+	@mkdir -p $(CHECK_DIR)
+	@set -o pipefail; status=0; \
+	for derate in "" $(SRAM_CHECK_DERATE); do \
+	  CHECK_DB=$(or $(DB),build/psc/final.odb) CHECK_CORNER=FF CHECK_SPEF=$(or $(SPEF),build/psc/final.spef) \
+	    CHECK_SDC="$(SDC)" CHECK_CHECK_DERATE=$$derate \
+	    $(CHECK_OPENROAD) scripts/sram_hold.tcl 2>&1 | tee $(CHECK_DIR)/sram_hold$${derate:+_$$derate}.log | $(CHECK_QUIET) || status=1; \
+	done; \
 	exit $$status
 
 # Hand-off views read back against the final database: the abstract, each

@@ -32,11 +32,14 @@ runs/release-1.0.rst). The lock, the rebuilt views, the faults and the record we
 judged. It rebuilt the layout of
 run closure byte for byte (the same routed and final databases), so the targets
 below hold for release 1.0 as well. Commits after b1f85e8 leave release 1.0's
-RTL as it is. Its flow scripts have since gained switches that it leaves off and
-shared procedures (flow/cells.tcl), and its constraints a corrected comment, none
-of which changes what its stages do: run release-1.1 rebuilt the same final
-database at commit 87cfe2c, and the build of run sram-check at 7bd7355 made the
-same 161 ECO swaps as run closure and views byte for byte equal to those in views/.
+RTL as it is. Its make files and flow scripts have since gained the speed grade's
+stages, switches that it leaves off and shared procedures (flow/cells.tcl), and its
+constraints a corrected comment, none of which changes what its stages do: run release-1.1 rebuilt the same final
+database at commit 87cfe2c, the build of run sram-check at 7bd7355 made the
+same 161 ECO swaps as run closure and views byte for byte equal to those in views/,
+and run rebuild-628d1c6 (runs/rebuild-628d1c6.rst) reran its ECO stage and the
+stages after it with the files of commit 628d1c6 and gave the same ECO and final
+databases and views, byte for byte.
 
 Release 1.1 (black level per colour channel, as an ECO on release 1.0's layout) is
 commit 87cfe2c, and is signed off. `make signoff RELEASE=1` ran once there, in the
@@ -53,8 +56,15 @@ database excepted, whose log is the same), and the rebuilt views equal the
 committed ones, so the figures of run black-eco-5 (runs/black-eco.rst) hold for
 release 1.1. A first attempt with `RECORD=1` as well was refused by the sign-off
 command once both releases were built, since a release compares its figures with
-the record; make now stops at once on the two together. Commits after 87cfe2c
-change documents only.
+the record; make now stops at once on the two together. Later commits leave
+eco/rtl.patch and the ECO's scripts as they are, but for eco/eco.mk: the ECO's eco
+stage now also depends on flow/cells.tcl, and its abstract comparison and own
+checks share rules with the speed grade. The ECO's stages run release 1.0's flow
+scripts, whose later changes are given above. Release 1.1 was last rebuilt at
+commit 628d1c6 (run rebuild-628d1c6): the same patch and 39 threshold swaps as run
+black-eco-5, views byte for byte those under views/black, `signoff run
+signoff/psc_black.toml --release` ending in `SIGNOFF PASS psc_black: 32 passed`
+with the same figures, and every own check passing.
 
 What release 1.1 is made of: the definition in doc/interface.rst and doc/plan.rst,
 the reference model and its cases, the RTL patch eco/rtl.patch (release 1.0's rtl/
@@ -141,7 +151,8 @@ Weaknesses, each listed and none hidden:
   input and corner, with no margin for the view itself. With those checks at 55 ps,
   release 1.0's worst SRAM input hold at FF (`gen_bank[5]` `addr_in[7]`) falls
   from +12.0 to +7.0 ps, under the 8 ps guard band (run sram-check,
-  runs/sram-check.rst). Release 1.2 derates the checks as well.
+  runs/sram-check.rst), and release 1.1's the same, at the same pin (run
+  rebuild-628d1c6, `make sram-hold`). Release 1.2 derates the checks as well.
 - Release 1.0's one surviving mutant (bank 3 chip enable stuck at 1) is now
   caught by the bench's SRAM use check, which counts every SRAM enable against
   the writes and the refill reads that the plan gives: `signoff run
@@ -270,6 +281,7 @@ for da49483 on an idle machine). Other targets:
 | make compare-views | the hand-off views read back against the final database: the abstract against the outline and pins, both SDCs alone, each Liberty view against the block's own timing at its corner (about 10 min) |
 | make update-views | copies the built abstract and Liberty views into views/, which sign-off holds equal to the built ones |
 | make integration-figures | the figures of doc/integration.rst at SS, TT and FF, from the final database, the views and the sign-off reports |
+| make sram-hold | worst hold and setup at the SRAM inputs at FF on DB with SPEF (release 1.0's final database by default), once with the view's 50 ps checks and once with them derated by 10%; a report, not a check |
 | make images | the final layout picture and the global-route congestion map |
 | make black-rtl, black-bench | the patched copies of the RTL and bench under build/black, and the ECO's twelve bench runs |
 | make black-synth, black-patch, black-route, black-finish | the ECO's stages on release 1.0's final database, saved under build/black |
