@@ -264,9 +264,9 @@ lock,design,bench` (the ECO's patched RTL, made by `make black-rtl`) and `signof
 signoff/psc_fast.toml --only lock,design`, beside release 1.0's flow through
 placement with `signoff run --early` on its placed database and the floorplan
 check, and beside the speed grade's flow through placement with the same two on
-its placed database. A fresh clone of 07e8c0a ran `.ci/run` with an empty HOME to
-rc 0 in 1,691 s (28 min), beside the grade's own checks on the same machine (691 s
-for da49483 on an idle machine). Other targets:
+its placed database. A fresh clone of dbc6728 ran `.ci/run` with an empty HOME to
+rc 0 in 1,308 s (22 min), with nothing else running on the machine (691 s for
+da49483 on an earlier idle machine). Other targets:
 
 | Target | What it does |
 |---|---|
