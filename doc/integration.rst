@@ -374,5 +374,7 @@ team, from run fast-5:
   of the mean at SS and 20.3 ps at FF.
 * Power: 76.4 mW at TT on the sustained sixteen-frame run with four black levels,
   counted as release 1.0's is (with the specification's 3 mW a SRAM on top of the
-  SRAM view's own power). Static IR drop passes sign-off's 3% limit. Leakage at each
-  corner has not been extracted for the grade yet.
+  SRAM view's own power). Static IR drop is 1.56% (10.9 mV on VSS at
+  ``gen_bank[5]``'s SRAM) against sign-off's 3% limit. Leakage is 1.548 mW at SS,
+  1.087 mW at TT and 1.063 mW at FF, of which the SRAMs' typical view gives
+  1.031 mW at each (run fast-5, runs/fast.rst).

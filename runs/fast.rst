@@ -271,13 +271,54 @@ nets. We did not find a router setting that keeps them out, so the grade does no
 meet the zero of the router check. Sign-off's deck passes the same layouts on the
 windows it judges.
 
+Run fast-5's databases, checked after the run with the files of 1abf4f1
+(``fast/router-check-fast-5.txt``): 685 markers on the routed database
+(``build/fast/route.odb``) and the same 685, line for line, on the final database,
+so the grade's detailed route makes all of them and the threshold ECO, the hold
+stage's in-place route of 12 nets, fill and the final report add or remove none.
+By rule: end-of-line keep-out 476 (281 on M2, 131 on M3, 64 on M4), metal spacing
+115, end-of-line spacing 46, corner spacing 34, minimum width 14. 642 lie on one
+net and 43 between two nets; 7 touch clock nets. Markers come in twos and threes at
+one place (zero-width boxes on the edges of one shape), so the 685 stand at 256
+places. The count is higher than fast-1's 527 on a route of the same kind; the
+cause of the difference was not looked for.
+
+Integration figures of fast-5
+-----------------------------
+
+``make integration-figures`` on fast-5's final database, with its views and the
+reports of its passing sign-off run (``fast/integration-fast-5.txt``), and the same
+on release 1.1's final database of run rebuild-628d1c6 for comparison. Leakage in
+mW, the SRAMs' 1.031 mW included at every corner (the view is typical only):
+
+======  ==============================  ==============================  ==============================
+Corner  Release 1.0 (closure)           Release 1.1 (rebuild-628d1c6)   Release 1.2 (fast-5)
+======  ==============================  ==============================  ==============================
+SS      1.489 (cells 0.458)             1.511 (cells 0.480)             1.548 (cells 0.516)
+TT      1.078 (cells 0.047)             1.082 (cells 0.051)             1.087 (cells 0.056)
+FF      1.058 (cells 0.027)             1.060 (cells 0.029)             1.063 (cells 0.032)
+======  ==============================  ==============================  ==============================
+
+The grade's cells leak 7.5% more than release 1.1's at SS. At 1.49% SLVT, their
+0.516 mW lies between the plan's 0.458 mW at 0.35% and 0.58 mW at 5% (plan,
+Threshold voltage), with more cells than release 1.1 as well.
+
+Static IR drop (sign-off's ir check, static, with ideal supplies on the M9 pins):
+1.56% on VSS (10.9 mV) and 1.45% on VDD (10.2 mV), both at ``gen_bank[5]``'s SRAM,
+against the 3% limit; release 1.0 gave 1.46% (run closure).
+
+Clock insertion at the flops (mean, min to max): 402.4 ps (372.2 to 438.7) at SS,
+291.1 ps at TT, 230.1 ps (209.2 to 254.3) at FF; SRAMs 384.0, 275.0 and 215.2 ps.
+The input stream's 121 registers spread 31.8 ps at SS and lie at most 25.1 ps off
+the mean (the own clock report's miss), 20.3 ps at FF.
+
 Not done or not checked
 -----------------------
 
 * The own clock report's bound on the stream port registers in fast-5 (25.1 ps
   against 25 ps at SS).
-* The router check on fast-4's and fast-5's databases, and the leakage at each
-  corner and the integration figures of the grade.
+* The router check on fast-4's database; on fast-5's, the cause of its 685
+  markers against fast-1's 527.
 * fast-2's bench, mutants and coverage, since the patch was not taken.
 * The router check's violations in the grade are counted, not removed.
 * TT is not timed by the flow. Every figure through the SRAM rests on its

@@ -204,11 +204,12 @@ The table gives run fast-5's figures.
 | SLVT share | at most 28% | 1.49% of 57,472 cells | fast-5 | met |
 | Cells, area | against release 1.1 | 57,472 placed cells, 8,360 um2 of cells (release 1.0: 55,451, 8,164 um2) | fast-5, closure | reported |
 | Power | reported | 76.4 mW at TT on the sustained sixteen-frame run (70.4 mW for release 1.0) | fast-5 | reported |
-| Static IR drop | at most 3% a rail | ir check pass | fast-5 | met |
+| Static IR drop | at most 3% a rail | 1.56% (10.9 mV, VSS at `gen_bank[5]`'s SRAM) | fast-5 | met |
+| Leakage at SS, TT, FF | against release 1.1 | 1.548, 1.087, 1.063 mW (release 1.1: 1.511, 1.082, 1.060), the SRAMs' typical 1.031 mW in each | fast-5, rebuild-628d1c6 | reported |
 | Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | fast-5 | met |
 | Clock report (own) | SRAMs within 25 ps of the flops' mean | 18.4 ps ahead at SS, 14.9 ps at FF | fast-5 | met |
 | Other own checks | pass at 833 ps | one-cycle paths, SLVT share, scan shift, floorplan, views, four-state and pixel rate pass; ABSTRACT PASS | fast-5 | met |
-| Router rule check | zero, or every class counted and its cause found | 527 in run fast-1, counted by class, cause in runs/fast.rst; not run on fast-4 or fast-5 | fast-1 | open |
+| Router rule check | zero, or every class counted and its cause found | 685 in run fast-5, all made by its detailed route (the same on the routed and final databases), counted by class; 527 in run fast-1 | fast-5, fast-1 | open |
 | `make signoff RELEASE=1` | from a clean checkout | not run | none | open |
 
 Still open for release 1.2:
@@ -217,14 +218,13 @@ Still open for release 1.2:
   on 5 registers (tb/pending). The same figure stands on the database before the
   hold stage, so it comes from this build's tree, not from the repair.
 - The release run, `make signoff RELEASE=1` from a clean checkout.
-- The router's own rule check is not zero: 527 violations after the grade's detailed
-  route in run fast-1 (499 of them between shapes of one net, most at one of its own
-  pins). Release 1.0's 492 come from its detailed route too, not from a later step
-  (runs/fast.rst). Sign-off's deck passes the windows it judges.
+- The router's own rule check is not zero: 685 violations on run fast-5's final
+  database (642 of them between shapes of one net), every one already in its
+  detailed route's output, and 527 after the detailed route of run fast-1. Release
+  1.0's 492 come from its detailed route too, not from a later step (runs/fast.rst).
+  Sign-off's deck passes the windows it judges.
 - The black level patch (fast/black_level.patch) is written and proven equivalent,
   but not applied, since the routed grade meets its timing without it.
-- Leakage at each corner and the IR figure of the grade are not extracted yet;
-  doc/integration.rst has a short release 1.2 section.
 - The hold stage (flow/hold.tcl) is new with this run and has run on one database
   only.
 
