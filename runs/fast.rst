@@ -283,6 +283,28 @@ one place (zero-width boxes on the edges of one shape), so the 685 stand at 256
 places. The count is higher than fast-1's 527 on a route of the same kind; the
 cause of the difference was not looked for.
 
+DRC draws on fast-5
+-------------------
+
+Sign-off's DRC judges 65 of the die's 322 windows a run. Four more draws ran on
+fast-5's GDS after the run (``signoff run signoff/psc_fast.toml -j 6 --only drc
+--seed N --out build/signoff/fast-drc-N``, N = 1 to 4, ``fast/drc-draws-fast-5.txt``):
+
+=======  ==============  ===========================================
+Draw     Windows judged  Result
+=======  ==============  ===========================================
+default  65 of 322       pass, 3 of 3 items; 29,922 markers in 18 rules
+                         that stock blocks break too, not judged
+seed 1   65 of 322       pass; 30,421 markers in 17 such rules
+seed 2   65 of 322       pass; 29,928 markers in 18 such rules
+seed 3   65 of 322       pass; 31,649 markers in 17 such rules
+seed 4   65 of 322       pass; 27,807 markers in 17 such rules
+=======  ==============  ===========================================
+
+Of the 325 window files of the five draws, 318 differ from one another, so the deck
+judged at least 318 of the 322 windows (99%) and found nothing. Which windows the
+draws left out was not found, since the window files do not name their place.
+
 Integration figures of fast-5
 -----------------------------
 

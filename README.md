@@ -209,6 +209,7 @@ The table gives run fast-5's figures.
 | Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | fast-5 | met |
 | Clock report (own) | SRAMs within 25 ps of the flops' mean | 18.4 ps ahead at SS, 14.9 ps at FF | fast-5 | met |
 | Other own checks | pass at 833 ps | one-cycle paths, SLVT share, scan shift, floorplan, views, four-state and pixel rate pass; ABSTRACT PASS | fast-5 | met |
+| DRC | clean on the windows judged | pass on each of five draws of 65 windows, at least 318 of the 322 windows judged | fast-5 and four later draws | met on the windows drawn |
 | Router rule check | zero, or every class counted and its cause found | 685 in run fast-5, all made by its detailed route (the same on the routed and final databases), counted by class; 527 in run fast-1 | fast-5, fast-1 | open |
 | `make signoff RELEASE=1` | from a clean checkout | not run | none | open |
 

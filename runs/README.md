@@ -33,7 +33,7 @@ the kit's typical-only view, with a 10% derate on its delay, and from run fast-5
 | fast-3 | fast-1 with SRAM clock buffers one level lower | global route (stopped, GRT-0116) | n/a | n/a | 4,039 hold buffers at the tree | 1 on M2 | n/a | n/a | n/a | fast.rst |
 | fast-4 | speed grade, two buffers in series to each SRAM | GDS, views, whole sign-off: 30 passed, failed goals (hold 7.667 ps against 8); own checks pass | +13.8 sign-off | 0 | +7.667 sign-off | 0 (19.0%) | sign-off drc pass; router check not run | 8,352 cells (sign-off) | 48% | fast.rst |
 | sram-check | release 1.0 rebuilt at 7bd7355, timed at FF with the SRAM's checks derated | timing sessions only; views equal to the committed ones | n/a | n/a | +12.0 with 50 ps checks, +7.0 with 55 ps | n/a | n/a | n/a | n/a | sram-check.rst |
-| fast-5 | speed grade, SRAM checks derated, hold stage after the ECO, files of 960d753 | GDS, views, whole sign-off: SIGNOFF PASS with the record; own clock report misses the port register bound by 0.1 ps | +20.5 sign-off | 0 | +10.9 sign-off | 0 (18.7%) | sign-off drc pass; router check 685 (run later on its databases, all from the detailed route) | 8,360 cells (sign-off) | 48% | fast.rst |
+| fast-5 | speed grade, SRAM checks derated, hold stage after the ECO, files of 960d753 | GDS, views, whole sign-off: SIGNOFF PASS with the record; own clock report misses the port register bound by 0.1 ps | +20.5 sign-off | 0 | +10.9 sign-off | 0 (18.7%) | sign-off drc pass, and on four later draws (at least 318 of 322 windows); router check 685 (run later on its databases, all from the detailed route) | 8,360 cells (sign-off) | 48% | fast.rst |
 | rebuild-628d1c6 | releases 1.0 and 1.1 rebuilt with the files of commit 628d1c6: release 1.0 from its ECO stage, the ECO whole | GDS and views of both; psc_black sign-off with --release: SIGNOFF PASS, 32 passed; ECO own checks pass; release 1.0's ECO and final databases and both releases' views byte for byte as before; SRAM input hold with derated checks | +20.2 psc_black (sign-off) | 0 | +12.0 psc_black (sign-off); +7.0 both with 55 ps SRAM checks | n/a | 0 router violations; sign-off drc and routing pass (psc_black) | 751 added, 66 removed, 209 resized | n/a | rebuild-628d1c6.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
