@@ -347,8 +347,9 @@ These figures rest on models that are not signed-off views, or on a sample:
   (runs sram-check and rebuild-628d1c6), under the block's 8 ps guard band. Release 1.2 derates the checks too.
 * Power comes from a workload run without cell delays, so glitch power is left out,
   and the IR drop rests on that power.
-* DRC was judged on sampled windows, with the SRAMs taken as their LEF pins: 195 of
-  the die's 322 windows in the three draws of run closure.
+* DRC was judged on sampled windows, with the SRAMs taken as their LEF pins: 166
+  of the die's 322 windows in five draws on release 1.0's layout (run
+  rebuild-628d1c6), 164 on release 1.1's and 169 on release 1.2's (run fast-5).
 
 Release 1.2 (speed grade, not yet released)
 -------------------------------------------

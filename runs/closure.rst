@@ -62,8 +62,13 @@ seed 1   65 of 322       pass, 258 rules; 31,313 markers in 17 such rules
 seed 2   65 of 322       pass, 258 rules; 30,361 markers in 18 such rules
 =======  ==============  =============================================
 
-The three draws wrote 195 window files and no two were alike, so the deck judged
-195 windows, 61% of them, and found nothing. The other 127 were not drawn.
+The three draws wrote 195 window files, which hold 131 distinct windows (41% of
+the die's 322), and the deck found nothing in them. The draws overlap: 40 windows
+are in two of them and 12 in all three. (This record first read 195 windows, 61%,
+from files that all differ; they differ only in the dates that each file's headers
+carry. ``scripts/drc_windows.py`` compares them with the dates blanked. The same
+three draws, which the seeds make again, were counted on release 1.0's GDS of run
+rebuild-628d1c6, runs/rebuild-628d1c6.rst.)
 
 Before and after
 ----------------
@@ -196,6 +201,6 @@ Not done or not checked
 
 * The hold figures at FF sit on the ECO's 12 ps margin at many endpoints, 4 ps over
   the guard band. Nothing in this run measures the chip's flat timing itself.
-* DRC is judged on sampled windows only: 195 of 322 in three draws (above).
+* DRC is judged on sampled windows only: 131 of 322 in three draws (above).
 * TT is not timed by the flow.
 * The SRAM still has only a typical view with a 10% derate.

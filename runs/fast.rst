@@ -301,9 +301,11 @@ seed 3   65 of 322       pass; 31,649 markers in 17 such rules
 seed 4   65 of 322       pass; 27,807 markers in 17 such rules
 =======  ==============  ===========================================
 
-Of the 325 window files of the five draws, 318 differ from one another, so the deck
-judged at least 318 of the 322 windows (99%) and found nothing. Which windows the
-draws left out was not found, since the window files do not name their place.
+The 325 window files of the five draws hold 169 distinct windows (52% of 322),
+counted by ``scripts/drc_windows.py``, which compares the files with the dates of
+their headers blanked (70 windows in one draw, 57 in two, 29 in three, 11 in four,
+2 in all five). The deck found nothing in them. The other 153 windows were not
+drawn.
 
 Integration figures of fast-5
 -----------------------------

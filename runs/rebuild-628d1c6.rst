@@ -91,9 +91,39 @@ release 1.1 (``gen_bank[5]`` ``addr_in[7]``)    +12.02 ps    +7.02 ps
 Both releases keep their constraints, which do not derate the checks; with the
 checks at 55 ps both miss the 8 ps guard band by 1.0 ps and meet hold.
 
+DRC draws
+---------
+
+Sign-off's DRC judges 65 of the die's 322 windows a run, drawn by ``--seed``. Five
+draws ran on each release's GDS of this run (``signoff run signoff/CONFIG.toml -j 5
+--only drc [--seed N] --out build/signoff/CONFIG-drc-N``, the default draw and seeds
+1 to 4, three at a time, ``rebuild-628d1c6/drc-draws.txt``). Every one passed. The
+default draw and seeds 1 and 2 gave the same counts of unjudged markers as the same
+draws of runs closure (release 1.0) and release-1.1 (release 1.1), so the seeds draw
+the same windows again.
+
+``scripts/drc_windows.py`` counts the distinct windows among the draws' window
+files. Each file carries the time it was written in its library and structure
+headers, so the same window gives different bytes in two draws (two files of
+window 0 differ in 8 bytes, all of them dates); the script compares the files with
+those dates blanked. It fails on a folder without window files and on a truncated
+file (seen on a copy of ``window0.gds`` cut to 100,000 bytes).
+
+=====================  ========================  ========================
+Draws                  Release 1.0               Release 1.1
+=====================  ========================  ========================
+default, seeds 1, 2    131 windows of 322 (41%)  130 windows of 322 (40%)
+default, seeds 1 to 4  166 windows of 322 (52%)  164 windows of 322 (51%)
+=====================  ========================  ========================
+
+The draws overlap more than independent draws of 65 would: in the five draws on
+release 1.0, 56 windows are in two draws, 27 in three, 11 in four and 4 in all
+five. Runs closure and release-1.1 had counted the three draws' files by MD5 and
+read 195 and at least 184 windows; their records now give 131 and 130.
+
 What was not run
 ----------------
 
 The sign-off command was not run again on release 1.0, whose final database is
-the one signed off, byte for byte. The speed grade was not built. No
+the one signed off, byte for byte, but for its DRC draws above. The speed grade was not built. No
 ``make signoff RELEASE=1`` ran.

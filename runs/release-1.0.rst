@@ -78,4 +78,4 @@ Not covered
 
 The pixel-rate and four-state checks have no fault of their own. DRC was judged on
 the default draw of 65 windows here; run closure adds two more draws on the same
-GDS (195 of 322 windows). The SRAM timing and power rest on its typical-only view.
+GDS (131 distinct windows of 322). The SRAM timing and power rest on its typical-only view.

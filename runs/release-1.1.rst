@@ -139,15 +139,17 @@ seed 1   65 of 322       pass, 3 of 3 items; 31,090 markers in 17 such rules
 seed 2   65 of 322       pass, 3 of 3 items; 30,705 markers in 18 such rules
 =======  ==============  =============================================
 
-Of the 195 window files of the three draws, 184 differ from one another, so the
-deck judged at least 184 windows and at most 195 (57 to 61%), and found nothing;
-which of them hold ECO cells was not counted.
+The 195 window files of the three draws hold 130 distinct windows (40% of 322),
+and the deck found nothing in them; which of them hold ECO cells was not counted.
+(This record first read at least 184 windows from files that differ by MD5; they
+differ only in the dates of their headers. ``scripts/drc_windows.py`` compares them
+with the dates blanked, on the same three draws of run rebuild-628d1c6.)
 
 Not covered
 -----------
 
 As in run release-1.0: DRC was judged in the release run on the default draw of 65
-of 322 windows (with the two later draws, on at least 184 of the ECO's); the
+of 322 windows (with the two later draws, on 130 of the ECO's); the
 SRAM timing and power rest on its typical-only view; the pixel-rate and four-state
 checks have no fault of their own. The sign-off's fault runs worked on copies of
 the project without 99 built files over 1 MB (its note: the project is over 3 GB);

@@ -135,7 +135,7 @@ the macro, with the figures of run closure.
 | Clock tree | SRAMs and flops at one insertion delay | SRAMs 22.1 ps ahead of the flops at SS, 17.1 ps at FF; 84 ps of skew | clock-report and signoff clocks, closure | met |
 | Static IR drop | at most 3% a rail | 1.46% (10.2 mV) | signoff ir, closure | met |
 | Power | reported | 70.4 mW at TT on the sixteen-frame run | signoff power, closure | reported |
-| Routing, DRC, LVS | clean | router: 0 in its last iteration, 492 in its rule check of the final database (runs/fast.rst, Router rule check); DRC clean on the windows of three draws; LVS pass | signoff routing, drc, lvs, closure; flow/router_check.tcl on the closure database | met on the windows drawn; router check not zero |
+| Routing, DRC, LVS | clean | router: 0 in its last iteration, 492 in its rule check of the final database (runs/fast.rst, Router rule check); DRC clean on the windows of three draws (131 of 322; 166 in five draws, run rebuild-628d1c6); LVS pass | signoff routing, drc, lvs, closure; flow/router_check.tcl on the closure database | met on the windows drawn; router check not zero |
 
 Thread counts are pinned in flow/flow.mk: 8 for every stage but detailed routing,
 which takes 12, and 2 for each view session; the sign-off command runs at `-j 10`.
@@ -158,7 +158,10 @@ Weaknesses, each listed and none hidden:
   the writes and the refill reads that the plan gives: `signoff run
   signoff/psc.toml --only bench,mutants,coverage` gives 30 of 30 and 20 of 20.
   The release 1.0 figures above still name 96.7%, from run closure.
-- DRC was judged on sampled windows only (run closure gives the three draws).
+- DRC was judged on sampled windows only: five draws of 65 windows hold 166 of the
+  die's 322 windows on release 1.0's layout and 164 on release 1.1's (run
+  rebuild-628d1c6; run closure's three draws held 131). The draws overlap, so more
+  draws add fewer new windows each.
 - A full rebuild takes about 2 h 24 min, most of it detailed routing, so CI stops
   at placement.
 - The sign-off command adds the specification's 3 mW a SRAM (power.macro_mw) to
@@ -209,7 +212,7 @@ The table gives run fast-5's figures.
 | Sustained sixteen-frame rate | at least 1.9 pixels a cycle | 1.985 | fast-5 | met |
 | Clock report (own) | SRAMs within 25 ps of the flops' mean | 18.4 ps ahead at SS, 14.9 ps at FF | fast-5 | met |
 | Other own checks | pass at 833 ps | one-cycle paths, SLVT share, scan shift, floorplan, views, four-state and pixel rate pass; ABSTRACT PASS | fast-5 | met |
-| DRC | clean on the windows judged | pass on each of five draws of 65 windows, at least 318 of the 322 windows judged | fast-5 and four later draws | met on the windows drawn |
+| DRC | clean on the windows judged | pass on each of five draws of 65 windows, 169 distinct windows of the 322 | fast-5 and four later draws | met on the windows drawn |
 | Router rule check | zero, or every class counted and its cause found | 685 in run fast-5, all made by its detailed route (the same on the routed and final databases), counted by class; 527 in run fast-1 | fast-5, fast-1 | open |
 | `make signoff RELEASE=1` | from a clean checkout | not run | none | open |
 
@@ -283,6 +286,7 @@ da49483 on an earlier idle machine). Other targets:
 | make update-views | copies the built abstract and Liberty views into views/, which sign-off holds equal to the built ones |
 | make integration-figures | the figures of doc/integration.rst at SS, TT and FF, from the final database, the views and the sign-off reports |
 | make sram-hold | worst hold and setup at the SRAM inputs at FF on DB with SPEF (release 1.0's final database by default), once with the view's 50 ps checks and once with them derated by 10%; a report, not a check |
+| scripts/drc_windows.py DIR ... | the distinct windows among the window files of several sign-off DRC draws (each DIR a run's drc folder), compared with the dates of the files' headers blanked |
 | make images | the final layout picture and the global-route congestion map |
 | make black-rtl, black-bench | the patched copies of the RTL and bench under build/black, and the ECO's twelve bench runs |
 | make black-synth, black-patch, black-route, black-finish | the ECO's stages on release 1.0's final database, saved under build/black |

@@ -21,7 +21,7 @@ the kit's typical-only view, with a 10% derate on its delay, and from run fast-5
 | w6-grt-slew | W = 6, first grid, scan port buffers, slew margin 25% | detailed route, pass 1 (stopped for the new grid) | +10.1 after global-route repair | 0 | +5.0, 49 hold buffers | 0 (16.4%) | 14,447 after pass 0 | n/a | n/a | none |
 | first-pass | W = 6, frozen RTL, new grid, clean clone, commit 9e80447 | GDS and whole sign-off: SIGNOFF PASS, own checks pass | +6.9 sign-off (flow: -5.3 routed, +6.9 after ECO) | 0 | +3.8 sign-off | 0 (16.8%) | 0 router violations, sign-off drc pass | 8,131 cells (sign-off) | 47.3% | first-pass.rst |
 | closure-probe | first-pass databases, one difference at a time | timing sessions only | n/a | n/a | flow -2.3 against sign-off +3.8, explained | n/a | n/a | n/a | n/a | closure-probe.rst |
-| closure | W = 6, lanes' own colour registers, guard band, commit 4bc3d37, one `make signoff RECORD=1` | GDS and whole sign-off: SIGNOFF PASS with the lock compared, own checks pass | +40.2 sign-off (flow +38.6) | 0 | +12.0 sign-off (flow +12.0) | 0 (18.9%) | 0 router violations after 5 passes; sign-off drc pass on 195 windows in three draws | 8,164 cells (sign-off) | 47.4% | closure.rst |
+| closure | W = 6, lanes' own colour registers, guard band, commit 4bc3d37, one `make signoff RECORD=1` | GDS and whole sign-off: SIGNOFF PASS with the lock compared, own checks pass | +40.2 sign-off (flow +38.6) | 0 | +12.0 sign-off (flow +12.0) | 0 (18.9%) | 0 router violations after 5 passes; sign-off drc pass on 131 windows in three draws | 8,164 cells (sign-off) | 47.4% | closure.rst |
 | views-first-pass | hand-off views of the first-pass database | views and their comparison | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-first-pass.rst |
 | views-closure | hand-off views of the closure database, committed in views/ | views, comparison and rebuilt check | n/a | n/a | n/a | n/a | n/a | n/a | n/a | views-closure.rst |
 | release-1.0 | release 1.0, commit b1f85e8, one `make signoff RELEASE=1` | GDS, views and whole sign-off with --release: SIGNOFF PASS, 31 passed, lock, rebuilt, faults and record judged; own checks pass | +40.2 sign-off | 0 | +12.0 sign-off | 0 (18.9%) | 0 router violations; sign-off drc pass | 8,164 cells (sign-off) | 47.4% | release-1.0.rst |
@@ -33,8 +33,8 @@ the kit's typical-only view, with a 10% derate on its delay, and from run fast-5
 | fast-3 | fast-1 with SRAM clock buffers one level lower | global route (stopped, GRT-0116) | n/a | n/a | 4,039 hold buffers at the tree | 1 on M2 | n/a | n/a | n/a | fast.rst |
 | fast-4 | speed grade, two buffers in series to each SRAM | GDS, views, whole sign-off: 30 passed, failed goals (hold 7.667 ps against 8); own checks pass | +13.8 sign-off | 0 | +7.667 sign-off | 0 (19.0%) | sign-off drc pass; router check not run | 8,352 cells (sign-off) | 48% | fast.rst |
 | sram-check | release 1.0 rebuilt at 7bd7355, timed at FF with the SRAM's checks derated | timing sessions only; views equal to the committed ones | n/a | n/a | +12.0 with 50 ps checks, +7.0 with 55 ps | n/a | n/a | n/a | n/a | sram-check.rst |
-| fast-5 | speed grade, SRAM checks derated, hold stage after the ECO, files of 960d753 | GDS, views, whole sign-off: SIGNOFF PASS with the record; own clock report misses the port register bound by 0.1 ps | +20.5 sign-off | 0 | +10.9 sign-off | 0 (18.7%) | sign-off drc pass, and on four later draws (at least 318 of 322 windows); router check 685 (run later on its databases, all from the detailed route) | 8,360 cells (sign-off) | 48% | fast.rst |
-| rebuild-628d1c6 | releases 1.0 and 1.1 rebuilt with the files of commit 628d1c6: release 1.0 from its ECO stage, the ECO whole | GDS and views of both; psc_black sign-off with --release: SIGNOFF PASS, 32 passed; ECO own checks pass; release 1.0's ECO and final databases and both releases' views byte for byte as before; SRAM input hold with derated checks | +20.2 psc_black (sign-off) | 0 | +12.0 psc_black (sign-off); +7.0 both with 55 ps SRAM checks | n/a | 0 router violations; sign-off drc and routing pass (psc_black) | 751 added, 66 removed, 209 resized | n/a | rebuild-628d1c6.rst |
+| fast-5 | speed grade, SRAM checks derated, hold stage after the ECO, files of 960d753 | GDS, views, whole sign-off: SIGNOFF PASS with the record; own clock report misses the port register bound by 0.1 ps | +20.5 sign-off | 0 | +10.9 sign-off | 0 (18.7%) | sign-off drc pass, and on four later draws (169 of 322 windows in the five); router check 685 (run later on its databases, all from the detailed route) | 8,360 cells (sign-off) | 48% | fast.rst |
+| rebuild-628d1c6 | releases 1.0 and 1.1 rebuilt with the files of commit 628d1c6: release 1.0 from its ECO stage, the ECO whole | GDS and views of both; five sign-off DRC draws on each (166 and 164 of 322 windows), all pass; psc_black sign-off with --release: SIGNOFF PASS, 32 passed; ECO own checks pass; release 1.0's ECO and final databases and both releases' views byte for byte as before; SRAM input hold with derated checks | +20.2 psc_black (sign-off) | 0 | +12.0 psc_black (sign-off); +7.0 both with 55 ps SRAM checks | n/a | 0 router violations; sign-off drc and routing pass (psc_black) | 751 added, 66 removed, 209 resized | n/a | rebuild-628d1c6.rst |
 
 The w6-place figures come from the CI run of commit 1c4e901 in a fresh clone
 (`flow/report_paths.tcl` and `scripts/onecycle_paths.tcl` on its placed database).
